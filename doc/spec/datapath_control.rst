@@ -1,0 +1,315 @@
+.. ==========================================================================
+.. datapath_control.rst : sequencer, datapath registers, memories and BIST
+.. ==========================================================================
+
+==================================================
+Datapath control, memories and memory self-test
+==================================================
+
+1. Function
+===========
+
+The switched datapath ``eri_core`` is run by three control units. The
+``sequencer`` moves each quartet through the three stages of the datapath
+and answers the power controller's stop request. ``core_regs`` holds the
+datapath registers (offsets 0x100 to 0x124) and answers the accesses that
+the APB register file forwards across the clock boundary. ``mbist`` runs
+March C- on the eleven macros. Every macro sits behind a wrapper with a BIST
+multiplexer and clock gates, so that its clock pulses only in cycles with an
+access.
+
+All of these units run on ``core_clk``. Their reset is the output of the
+domain's reset synchronizer, used synchronously, and every control register
+is cleared by it.
+
+2. Sequencer
+============
+
+2.1 Stages and tokens
+---------------------
+
+A quartet takes a sequence number when its pair setup starts, and k is that
+number modulo two. Quartet k uses E buffer set k and R half k from the start
+of its S1 to the end of its S3. Each stage serves one quartet at a time and
+takes quartets in sequence order. The start rules are listed below, where
+"held" means that set k belongs to a quartet that has not finished S3.
+
+=====  ================================  =====================================  ==================
+Stage  Starts when                       Units                                  Ends with
+=====  ================================  =====================================  ==================
+S1     a descriptor is held, S1 is       ``pair_setup`` (start, set = k)        ``pair_setup`` done
+       free and set k is not held
+S2     S1 of the next quartet in         ``boys`` (start, rec), then            ``hermite_r`` done
+       order is done and S2 is free      ``hermite_r`` (start, half = k)
+S3     S2 of the next quartet in         ``contract_ctl`` (start, shells)       ``contract_ctl`` done
+       order is done and S3 is free
+=====  ================================  =====================================  ==================
+
+Each start is a one-cycle pulse from a register, one cycle after the
+condition is seen. ``hermite_r`` starts one cycle after the ``boys`` done
+pulse. Set k and half k are released in the cycle after the ``contract_ctl``
+done pulse, and a quartet waiting for set k may start S1 in the next cycle.
+The sequencer raises ``quartet_done`` for one cycle per finished S3, and
+QUARTETS counts these pulses.
+
+The crossbar ownership signals come from registers. ``s2_active`` is high
+from the cycle after the S2 start until the cycle after the ``hermite_r``
+done pulse, which covers the Boys computation as well, and ``s2_half`` gives
+k. ``s3_active`` and ``s3_set`` do the same for S3. Neither select changes
+while its stage is active.
+
+2.2 Records
+-----------
+
+When ``pair_setup`` raises done, the sequencer stores its 360-bit record in
+record k. ``boys`` receives record k throughout S2 on ``rec``, and
+``contract_ctl`` receives bits 359:352 of record k (``shells``, la in bits
+1:0 to ld in bits 7:6) throughout S3. The records have no reset because they
+are used only after done has written them.
+
+The descriptor must be released no later than the ``pair_setup`` done pulse
+and ``desc_valid`` must fall at the clock edge after the release. Otherwise
+a stale ``desc_valid`` in the cycle after done would start S1 a second time
+on the same descriptor.
+
+2.3 Intake, idle and stop
+-------------------------
+
+``intake_open`` is a register set to ENABLE and TABLE_VALID and not stop
+requested and not BIST busy, so it follows a change of any of them by one
+cycle. ``qin_unpack`` takes beats only while it is high, except that it
+completes a quartet whose first beat it has taken.
+
+The engine is idle when no descriptor is held, no partial descriptor is
+held, no set is held and the output ring is empty. STATUS and ``core_regs``
+see this condition through a register, one cycle late.
+
+The stop request passes a two-flop synchronizer. ``stop_ack`` is a register
+that is set to the synchronized request AND idle AND intake closed, where
+idle is taken from the inputs of the current cycle. A beat accepted in the
+last cycle before the intake closes therefore shows as a partial descriptor
+and keeps ``stop_ack`` low. ``stop_ack`` falls one cycle after the
+synchronized request falls, which completes the four-phase handshake. While
+the request is high the intake stays closed and no new work can start, so
+``stop_ack`` does not fall again until the request does.
+
+3. Datapath registers
+=====================
+
+3.1 Forwarded access
+--------------------
+
+``xwrite``, ``xaddr`` and ``xwdata`` are set before ``xreq`` rises and held
+while it is high. ``core_regs`` synchronizes ``xreq`` with two flip-flops
+and acts in the first cycle in which the synchronized request is high and
+was low in the cycle before. In that cycle it performs the write or reads
+the register, and at the end of it ``xack`` rises with ``xrdata`` and
+``xerr``. These hold until the next access. ``xack`` falls one cycle after
+the synchronized request is seen low. From a rising ``xreq`` to a rising
+``xack`` takes two to three ``core_clk`` cycles, and one more when the first
+synchronizer flip-flop resolves late.
+
+A write returns ``xrdata`` = 0. If the datapath reset arrives while ``xreq``
+is high, the access is performed once the reset has ended, because the
+synchronized request then rises again.
+
+3.2 Register behaviour
+----------------------
+
+The register map and fields are those of the interface specification. The
+points below settle what it leaves open.
+
+- TABLE_DATA is write-only, and a read returns zero without an error.
+- A TABLE_DATA write stores the value with the check bits of the Hsiao
+  (39,32) encoder, or with TABLE_CHECK 6:0 when RAW (TABLE_CHECK bit 8) is
+  set, at TABLE_ADDR. The word reaches the Boys table load port two cycles
+  after the access cycle. TABLE_ADDR then increments and wraps from 2047 to
+  0.
+- TABLE_ADDR and TABLE_CHECK can be written at any time, also during BIST.
+- ECC_STATUS bit 0 and bit 1 clear when written with a one. Writing a one
+  to any bit of 15:8 clears the whole count. The count saturates at 255.
+  Each cycle in which ``boys`` reports a corrected error counts once.
+- A BIST_CTRL write without START is accepted at any time and stores the
+  mask and the inject bit for the next start. A running test keeps the
+  values that it started with.
+- CONFIG reads 0x0000_0202 for two lanes, with the lane count in bits 1:0.
+- STATUS bit 5 shows the synchronized stop request.
+
+Requests that can meet on one register or resource are answered as shown
+below. "Stopped and idle" means that ENABLE is clear, the engine is idle
+and BIST is not busy.
+
+===============================================  ====================================================
+Request                                          Outcome
+===============================================  ====================================================
+BIST START while not stopped and idle            ``xerr``, no effect, mask and inject unchanged
+TABLE_DATA write while not stopped and idle      ``xerr``, no effect, TABLE_ADDR unchanged
+CTRL write with bit 0 or bit 1 set while BIST    ``xerr``, no effect
+busy
+CTRL write of zero while BIST busy               accepted
+BIST START accepted                              TABLE_VALID cleared at the end of the access cycle,
+                                                 BIST busy one cycle later, intake closed
+ECC_STATUS clear and an error in the same cycle  the bit stays set and the count becomes 1
+Write to CONFIG, STATUS, QUARTETS, BIST_STATUS   ``xerr``, no effect
+Access to an unlisted address                    ``xerr``, no effect
+===============================================  ====================================================
+
+4. Memories
+===========
+
+4.1 Wrappers
+------------
+
+Each macro sits in a wrapper, listed below with its instances. The macro is
+the instance ``u_macro`` in every wrapper.
+
+===============  ======================  ==============================  ==========
+Wrapper          Macro                   Instances                       BIST index
+===============  ======================  ==============================  ==========
+``mem_ebuf``     ``fakeram_256x64``      ``u_ebuf0`` to ``u_ebuf3``      0 to 3
+``mem_boys``     ``fakeram7_2048x39``    ``u_boys_table``                4
+``mem_rbank``    ``fakeregfile_128x64``  ``u_rbank0`` to ``u_rbank3``    5 to 8
+``mem_obuf``     ``fakeram_256x128``     ``u_obuf0``, ``u_obuf1``        9, 10
+===============  ======================  ==============================  ==========
+
+The functional ports are those of the microarchitecture (ce, we, row or
+addr, wdata, rdata, and for the R banks re, rrow, we, wrow, wdata, wmask).
+An access presented in cycle n reaches the macro at the rising edge that
+ends cycle n, and the read data appears in cycle n + 1 and holds until the
+next read of that macro. A read returns the row as it was before a write in
+the same cycle. The wrapper adds no register.
+
+Every wrapper has the same BIST port, driven by ``mbist``.
+
+=================  ===  ================================================
+Port               Dir  Function
+=================  ===  ================================================
+``bist_active``    in   the macro takes the BIST port
+``bist_ce``        in   access
+``bist_we``        in   write (R bank: write port, else read port)
+``bist_row``       in   row (``bist_addr`` in ``mem_boys``)
+``bist_data``      in   value of every bit of the row written
+``bist_flip``      in   inverts bit 0 of the row written
+``bist_expect``    in   value that every bit read must have
+``bist_mismatch``  out  some bit of the read data differs from ``bist_expect``
+=================  ===  ================================================
+
+While ``bist_active`` is high the functional port is ignored. The BIST port
+writes whole rows, and in the R banks with an all-one mask. The compare is
+combinational on the macro output, so only one wire per macro returns to
+``mbist``.
+
+4.2 Clock gates
+---------------
+
+Each wrapper gates the macro clock with ``clock_gate``, enabled by the
+access signal that also drives the macro's ce. The R bank wrapper has two
+gates, one for ``rclk`` enabled by the read and one for ``wclk`` enabled by
+the write. The test enable of every gate is ``test_mode``, so the macro
+clocks run freely in test mode, while ce still qualifies each access.
+
+``clock_gate`` instantiates the library's integrated clock gate
+``ICGx1_ASAP7_75t_R``. Its parameter ``KIT_CELL`` selects, when set to 0, a
+latch that is transparent while the clock is low followed by an AND gate,
+for a simulation that cannot read the library's cell model. Synthesis must
+use the default, 1.
+
+4.3 Simulation models
+---------------------
+
+The library's Liberty views define the macros' pins but give no usable
+simulation model, so ``sim/macros/`` holds one model per macro. On a rising
+clock edge with ce (for the register file, ren) high, the read data takes
+the old contents of the row. A write with ce and we high replaces the row.
+In the register file a write with wen high replaces the bits whose
+``wmask_in`` bit is one and keeps the others. With ce low the read data
+holds. The contents start unknown. These models are used for simulation
+only, and synthesis reads the Liberty views.
+
+5. Memory self-test
+===================
+
+5.1 Algorithm
+-------------
+
+``mbist`` runs March C- on every macro whose mask bit is set, with these
+elements over all rows, writing and reading whole rows of all zeros or all
+ones:
+
+- up: write 0
+- up: read 0, write 1
+- up: read 1, write 0
+- down: read 0, write 1
+- down: read 1, write 0
+- up: read 0
+
+A read and the following write at the same row take one cycle each, so an
+element with a read and a write takes two cycles per row. The R banks read
+on the read port and write on the write port.
+
+All selected macros run in parallel on one row counter. The counter runs to
+the depth of the deepest selected macro, and a macro takes part only while
+the counter lies inside it, so the order of every element holds in each
+macro. A test lasts 10 x D + 4 cycles, where D is 2048 when the Boys table
+is selected, 256 when an E buffer or an output buffer is the deepest
+selected macro, and 128 when only R banks are selected. The measured
+durations, from the cycle of the start pulse to the first cycle with done,
+are listed below.
+
+=============================  =======  =========================
+Mask                           Cycles   Time at 800 MHz
+=============================  =======  =========================
+all macros (0x7FF)             20,484   25.6 us
+without the Boys table         2,564    3.2 us
+R banks only (0x1E0)           1,284    1.6 us
+=============================  =======  =========================
+
+5.2 Control and results
+-----------------------
+
+A start from BIST_CTRL is accepted only while the engine is stopped and
+idle (section 3.2). Busy rises in the cycle after the start pulse and falls
+when the last read compare has been taken, when done rises. A start clears
+done and the failing-macro mask. The failing-macro mask has one bit per
+macro in the BIST index order, set by any mismatch on that macro, and fail
+is the OR of its bits. An empty mask runs for 1,284 cycles and passes.
+
+With inject set, bit 0 of every row written to the lowest-indexed selected
+macro is inverted, so the first read of that macro reports a mismatch and
+its mask bit must be set at done. The other macros must pass.
+
+A passing test leaves every selected macro all zero, which is a valid
+codeword in the Boys table. The start therefore clears TABLE_VALID, and the
+table must be reloaded before quartets are taken again. Unselected macros
+keep their contents.
+
+6. Verification
+===============
+
+Two unit tests cover these units. They run in the simulator and in
+Verilator and print ``UNIT PASS``.
+
+=====================================  ==================================================
+Test                                   Checks
+=====================================  ==================================================
+``tests/unit/mbist_tb.sv``             eleven wrappers with the macro models: functional
+                                       write and read, all macros pass, inject on the
+                                       lowest selected macro for four masks, stored bit
+                                       upsets in two macros, unselected macros untouched,
+                                       test durations, macro clock pulses equal to the
+                                       accesses
+``tests/unit/core_control_tb.sv``      ``core_regs``, ``sequencer`` and ``mbist`` with
+                                       stage stand-ins: reset values, decode errors, table
+                                       writes encoded and raw, every row of the outcome
+                                       table, records and sets in order, ENABLE cleared
+                                       mid-traffic, stop handshake with quartets in flight,
+                                       ECC clear race over eight offsets, a datapath reset
+                                       during a forwarded access
+=====================================  ==================================================
+
+Each test was also run on a copy of the design with one fault placed on
+purpose and failed there: a compare taken on write cycles, a macro model
+that ORs writes, an ECC clear that wins over a new error, a BIST start that
+keeps TABLE_VALID, a table write accepted during BIST, a CTRL write of
+TABLE_VALID accepted during BIST, S1 started on a held set, ``hermite_r``
+started with ``boys`` and ``stop_ack`` raised without idle.

@@ -1,0 +1,59 @@
+# ==========================================================================
+# config.mk : layout settings of eri_engine
+# ==========================================================================
+# Paths count from the repository root, which the top Makefile passes as
+# PROJECT_DIR. BUILD_DIR holds every result.
+
+export DESIGN_NAME     = eri_engine
+export DESIGN_NICKNAME = eri_engine
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE        = $(PROJECT_DIR)/flow/constraints/eri_engine.sdc
+export ERI_SDC_FILE    = $(SDC_FILE)
+
+# ==========================================================================
+# Corners and cells
+# ==========================================================================
+export CORNER          = WC
+export CORNERS         = slow fast
+export ASAP7_USE_VT    = RVT LVT SLVT
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+MACRO_NAMES            = fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+# A 2:1 outline at 52% starting utilization; the derivation is in the
+# specification's floorplan section.
+export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA       = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export DIE_WIDTH      ?= 254.016
+export DIE_HEIGHT     ?= 127.008
+
+export FLOORPLAN_TCL_DIR   = $(PROJECT_DIR)/flow/scripts
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macros.tcl
+export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/regions.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7

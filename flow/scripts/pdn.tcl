@@ -1,0 +1,60 @@
+# ==========================================================================
+# pdn.tcl : two-domain power grid from M1 to M9
+# ==========================================================================
+# VDD_AON feeds the north band and the south strip, VDD_ERI the switched
+# region, and both share VSS. Each domain has M1 and M2 rails, M5 and M6
+# straps and M7, M8 and M9 straps that run out to the die edge, so that the
+# two grids interleave above the region and VSS is joined in metal. The
+# always-on M7 straps that cross the region join the strip to the band.
+# Pitches and widths are derived in the specification's power grid section.
+
+source $::env(FLOORPLAN_TCL_DIR)/domains.tcl
+
+# ==========================================================================
+# Supplies
+# ==========================================================================
+add_global_connection -net VDD_AON -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_ERI -inst_pattern {u_eri\..*} -pin_pattern {^VDD$} -power
+global_connect
+connect_supplies
+
+set_voltage_domain -name CORE -power VDD_AON -ground VSS
+set_voltage_domain -name ERI -region ERI -power VDD_ERI -ground VSS -secondary_power VDD_AON
+
+# ==========================================================================
+# Standard cell grids
+# ==========================================================================
+foreach {grid domain upper_offset} {aon_grid CORE 2.0 eri_grid ERI 6.0} {
+    define_pdn_grid -name $grid -voltage_domains $domain
+    add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.256 -pitch 8.0 -offset $upper_offset -extend_to_boundary
+    add_pdn_stripe -grid $grid -layer M8 -width 1.6   -spacing 1.0   -pitch 8.0 -offset $upper_offset -extend_to_boundary
+    add_pdn_stripe -grid $grid -layer M9 -width 1.6   -spacing 1.0   -pitch 8.0 -offset $upper_offset -extend_to_boundary
+    if {$grid eq "eri_grid"} {
+        add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 25.0 -offset 11.0 -nets VDD_AON -extend_to_boundary
+    }
+    add_pdn_connect -grid $grid -layers {M1 M2}
+    add_pdn_connect -grid $grid -layers {M2 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $grid -layers {M7 M8}
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ==========================================================================
+# Macro grids
+# ==========================================================================
+# Every macro takes its M4 supply rails from the M5 straps. On the Boys
+# table, which lies on its side, the rails run north-south under the M5
+# straps.
+define_pdn_grid -name eri_macros -voltage_domains ERI -macro \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid eri_macros -layers {M4 M5}
+
+define_pdn_grid -name eri_macros_turned -voltage_domains ERI -macro \
+    -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid eri_macros_turned -layers {M4 M5}
