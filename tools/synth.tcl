@@ -1,0 +1,38 @@
+# ==========================================================================
+# synth.tcl : synthesis of eri_engine at the slow corner
+# ==========================================================================
+# Run as: gatesyn tools/synth.tcl OUT_DIR LANES FILE...
+# Liberty comes from SYNTH_LIBS (slow corner, three flavours, macros last).
+
+lassign $argv out_dir lanes
+set sources [lrange $argv 2 end]
+file mkdir $out_dir
+
+set_thread_count 8
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+
+# ==========================================================================
+# Design
+# ==========================================================================
+read_rtl -top eri_engine -parameter CONTRACTION_LANES=$lanes -ignore_assertions {*}$sources
+
+# Scan flops replace plain ones after the floorplan, so no flop without a
+# scan twin is used. Registers keep their names and are never merged, so
+# that equivalence and the RTL comparison see every one.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFL* DFFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_L}
+set_register_policy keep
+set_keep_registers
+link_design eri_engine
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# ==========================================================================
+# Build
+# ==========================================================================
+synthesize -stages $out_dir/stages
+write_netlist $out_dir/eri_engine.v
+report_cell_usage > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_results
