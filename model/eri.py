@@ -65,7 +65,7 @@ class TableRecorder:
 def quartet(desc_words, table_words):
     from model import pair, boys, hermite, contract
     bra_words, ket_words, record = pair.pair_setup(desc_words)
-    g_values, pq = boys.boys(record, table_words)
+    g_values, pq = boys.boys(boys.unpack_record(pair.record_bits(record)), table_words)
     shells = shells_of(desc_words)
     r0 = hermite.build_r(sum(shells), pq, g_values)
     return contract.contract(shells, bra_words, ket_words, r0)
