@@ -135,9 +135,9 @@ unless both terms are -0. Results are bit-exact to the reference model
 Each bit of ``row_in_data`` and ``row_in_side`` appears on the same bit of
 ``row_out_data`` and ``row_out_side`` exactly two ``row_clk`` cycles later.
 No other logic lies on the path. While the synchronized ``row_rst_n`` is
-asserted both stages hold zero, so the outputs are zero from the second
-``row_clk`` edge after ``row_rst_n`` falls until two edges after the
-synchronized reset is released. The row bus is always on and is not
+asserted both stages hold zero, so the outputs are zero from the third
+``row_clk`` edge after ``row_rst_n`` falls, and data returns at the fourth
+edge after ``row_rst_n`` rises. The row bus is always on and is not
 affected by the power state, the APB reset or the core reset.
 
 6. APB registers

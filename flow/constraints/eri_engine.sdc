@@ -40,8 +40,9 @@ set_clock_uncertainty -hold  8   [get_clocks {core_clk row_clk apb_clk}]
 # ==========================================================================
 # Mode
 # ==========================================================================
-# The clamp enable reaches the clamps through a test-mode gate. func_off
-# holds the gate's output engaged, so the switched outputs are constant.
+# The clamp enable reaches the clamps through a test-mode gate whose output
+# is low while the clamps are engaged. func_off holds it low, so every
+# switched output is a constant zero.
 set clamp_gate_out [get_pins -hierarchical -filter "name == Y" *u_clamp_gate*]
 
 switch $mode {
@@ -54,7 +55,7 @@ switch $mode {
         # functional, domain off and clamped
         set_case_analysis 0 [get_ports test_mode]
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 1 $clamp_gate_out
+        set_case_analysis 0 $clamp_gate_out
     }
     shift {
         # scan shift, clamps released by test_mode
