@@ -62,10 +62,13 @@ while its stage is active.
 -----------
 
 When ``pair_setup`` raises done, the sequencer stores its 360-bit record in
-record k. ``boys`` receives record k throughout S2 on ``rec``, and
-``contract_ctl`` receives bits 359:352 of record k (``shells``, la in bits
-1:0 to ld in bits 7:6) throughout S3. The records have no reset because they
-are used only after done has written them.
+a waiting register and the record's bits 359:352 (la in bits 1:0 to ld in
+bits 7:6) in shell field k. When S2 starts, the waiting record moves to the
+S2 register, which drives ``rec`` of ``boys`` directly for the whole of S2.
+``contract_ctl`` receives shell field k on ``shells`` throughout S3. One
+waiting register is enough, because the S1 of the quartet after a waiting
+one needs the set of the quartet ahead of it, which is still in S2. The
+records have no reset because the stage flags qualify them.
 
 The descriptor must be released no later than the ``pair_setup`` done pulse
 and ``desc_valid`` must fall at the clock edge after the release. Otherwise
@@ -93,6 +96,46 @@ synchronized request falls, which completes the four-phase handshake. While
 the request is high the intake stays closed and no new work can start, so
 ``stop_ack`` does not fall again until the request does.
 
+2.4 Ports
+---------
+
+The sequencer has the ports below besides ``clk`` and ``rst_n``. Every
+output except ``boys_rec``, ``s3_shells`` and ``stop_requested`` comes
+straight from a register.
+
+==================  ===  =====  ==================================================
+Port                Dir  Width  Function
+==================  ===  =====  ==================================================
+``enable``          in   1      CTRL ENABLE
+``table_valid``     in   1      CTRL TABLE_VALID
+``bist_busy``       in   1      BIST running
+``stop_req``        in   1      stop request from the power controller, unsynchronized
+``stop_ack``        out  1      stopped and idle, four-phase answer to ``stop_req``
+``intake_open``     out  1      to ``qin_unpack``
+``idle``            out  1      engine idle, one cycle late
+``stop_requested``  out  1      synchronized ``stop_req``
+``quartet_done``    out  1      one pulse per finished quartet
+``desc_valid``      in   1      descriptor held by ``qin_unpack``
+``partial``         in   1      partial descriptor held by ``qin_unpack``
+``out_empty``       in   1      output ring empty
+``s1_start``        out  1      ``pair_setup`` start
+``s1_set``          out  1      ``pair_setup`` set k
+``s1_done``         in   1      ``pair_setup`` done
+``s1_rec``          in   360    ``pair_setup`` record
+``boys_start``      out  1      ``boys`` start
+``boys_rec``        out  360    record of the quartet in S2
+``boys_done``       in   1      ``boys`` done
+``hr_start``        out  1      ``hermite_r`` start
+``hr_done``         in   1      ``hermite_r`` done
+``s3_start``        out  1      ``contract_ctl`` start
+``s3_shells``       out  8      shells of the quartet in S3
+``s3_done``         in   1      ``contract_ctl`` done
+``s2_active``       out  1      S2 owns R half ``s2_half``, also ``hermite_r`` half
+``s2_half``         out  1      k of the quartet in S2
+``s3_active``       out  1      S3 owns set ``s3_set``
+``s3_set``          out  1      k of the quartet in S3
+==================  ===  =====  ==================================================
+
 3. Datapath registers
 =====================
 
@@ -100,14 +143,15 @@ the request is high the intake stays closed and no new work can start, so
 --------------------
 
 ``xwrite``, ``xaddr`` and ``xwdata`` are set before ``xreq`` rises and held
-while it is high. ``core_regs`` synchronizes ``xreq`` with two flip-flops
-and acts in the first cycle in which the synchronized request is high and
-was low in the cycle before. In that cycle it performs the write or reads
-the register, and at the end of it ``xack`` rises with ``xrdata`` and
-``xerr``. These hold until the next access. ``xack`` falls one cycle after
-the synchronized request is seen low. From a rising ``xreq`` to a rising
-``xack`` takes two to three ``core_clk`` cycles, and one more when the first
-synchronizer flip-flop resolves late.
+until ``xack`` has been seen. ``core_regs`` synchronizes ``xreq`` with two
+flip-flops. In the first cycle in which the synchronized request is high
+after being low, it registers the address decode. In the next cycle, the
+access cycle, it performs the write or reads the register, and at the end
+of it ``xack`` rises with ``xrdata`` and ``xerr``. These hold until the next
+access. The held fields are thus read only under the synchronized request.
+``xack`` falls one cycle after the synchronized request is seen low. From a
+rising ``xreq`` to a rising ``xack`` takes three to four ``core_clk``
+cycles, and one more when the first synchronizer flip-flop resolves late.
 
 A write returns ``xrdata`` = 0. If the datapath reset arrives while ``xreq``
 is high, the access is performed once the reset has ended, because the
@@ -153,6 +197,35 @@ ECC_STATUS clear and an error in the same cycle  the bit stays set and the count
 Write to CONFIG, STATUS, QUARTETS, BIST_STATUS   ``xerr``, no effect
 Access to an unlisted address                    ``xerr``, no effect
 ===============================================  ====================================================
+
+3.3 Ports
+---------
+
+Besides the forwarded access (``xreq``, ``xwrite``, ``xaddr``, ``xwdata``,
+``xack``, ``xrdata``, ``xerr``), ``core_regs`` has the ports below.
+
+=====================  ===  =====  ==============================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ==============================================
+``idle``               in   1      from the sequencer
+``intake_open``        in   1      from the sequencer, for STATUS
+``stop_requested``     in   1      from the sequencer, for STATUS
+``quartet_done``       in   1      counts QUARTETS
+``ecc_corrected``      in   1      corrected table read, one per cycle
+``ecc_uncorrectable``  in   1      uncorrectable table read
+``enable``             out  1      CTRL ENABLE
+``table_valid``        out  1      CTRL TABLE_VALID
+``load_we``            out  1      table write, one cycle
+``load_addr``          out  11     table word index
+``load_data``          out  39     code word, check bits in 38:32
+``bist_start``         out  1      BIST start, one cycle
+``bist_mask``          out  11     macros to test
+``bist_inject``        out  1      inject a fault
+``bist_busy``          in   1      from ``mbist``
+``bist_done``          in   1      from ``mbist``
+``bist_fail``          in   1      from ``mbist``
+``bist_fail_mask``     in   11     from ``mbist``
+=====================  ===  =====  ==============================================
 
 4. Memories
 ===========
@@ -278,6 +351,30 @@ With inject set, bit 0 of every row written to the lowest-indexed selected
 macro is inverted, so the first read of that macro reports a mismatch and
 its mask bit must be set at done. The other macros must pass.
 
+The ports of ``mbist`` besides ``clk`` and ``rst_n`` are listed below. The
+per-macro vectors are in BIST index order. Every output comes from a
+register, ``fail`` through an OR and ``bist_active`` as a copy of ``busy``.
+
+=================  ===  =====  ===============================================
+Port               Dir  Width  Function
+=================  ===  =====  ===============================================
+``start``          in   1      start pulse, ignored while busy
+``mask``           in   11     macros to test, taken at the start
+``inject``         in   1      inject a fault, taken at the start
+``busy``           out  1      test running
+``done``           out  1      test finished, until the next start
+``fail``           out  1      OR of ``fail_mask``
+``fail_mask``      out  11     macros with a mismatch
+``bist_active``    out  1      to every wrapper
+``bist_ce``        out  11     access, one per macro
+``bist_we``        out  1      write
+``bist_addr``      out  11     row, low bits used by the smaller macros
+``bist_data``      out  1      value written or expected
+``bist_flip``      out  11     fault injection, one per macro
+``bist_expect``    out  1      value expected in the read data, one cycle later
+``bist_mismatch``  in   11     compare result, one per macro
+=================  ===  =====  ===============================================
+
 A passing test leaves every selected macro all zero, which is a valid
 codeword in the Boys table. The start therefore clears TABLE_VALID, and the
 table must be reloaded before quartets are taken again. Unselected macros
@@ -286,7 +383,7 @@ keep their contents.
 6. Verification
 ===============
 
-Two unit tests cover these units. They run in the simulator and in
+Three unit tests cover these units. They run in the simulator and in
 Verilator and print ``UNIT PASS``.
 
 =====================================  ==================================================
@@ -301,10 +398,14 @@ Test                                   Checks
 ``tests/unit/core_control_tb.sv``      ``core_regs``, ``sequencer`` and ``mbist`` with
                                        stage stand-ins: reset values, decode errors, table
                                        writes encoded and raw, every row of the outcome
-                                       table, records and sets in order, ENABLE cleared
-                                       mid-traffic, stop handshake with quartets in flight,
-                                       ECC clear race over eight offsets, a datapath reset
-                                       during a forwarded access
+                                       table, records and sets in order with overlapping
+                                       stages, ENABLE cleared mid-traffic, stop handshake
+                                       with quartets in flight, ECC clear race over eight
+                                       offsets, a datapath reset during a forwarded access
+``tests/unit/core_bist_tb.sv``         ``eri_core`` with every unit: BIST started through
+                                       the registers, and for each BIST index an injected
+                                       fault that must appear in that index and in the
+                                       instance of section 4.1
 =====================================  ==================================================
 
 Each test was also run on a copy of the design with one fault placed on
@@ -312,4 +413,23 @@ purpose and failed there: a compare taken on write cycles, a macro model
 that ORs writes, an ECC clear that wins over a new error, a BIST start that
 keeps TABLE_VALID, a table write accepted during BIST, a CTRL write of
 TABLE_VALID accepted during BIST, S1 started on a held set, ``hermite_r``
-started with ``boys`` and ``stop_ack`` raised without idle.
+started with ``boys``, ``stop_ack`` raised without idle, a record replaced
+during S2 and two R banks with swapped BIST indices.
+
+7. Size and timing
+==================
+
+Each unit was synthesized alone at the slow corner (SS, 0.63 V, 100 C) with
+a 1.1 ns clock, 35 ps of uncertainty and 200 ps of delay at every port. The
+figures below are estimates before layout.
+
+=============  =====  =========  ======================
+Unit           Cells  Registers  Slack at 1.1 ns (ps)
+=============  =====  =========  ======================
+``core_regs``  771    177        9
+``sequencer``  2,302  761        22
+``mbist``      358    91         62
+=============  =====  =========  ======================
+
+The two records and the two shell fields take 736 of the sequencer's
+registers.
