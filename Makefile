@@ -5,7 +5,7 @@
 PROJECT_DIR := $(CURDIR)
 BUILD_DIR   := $(PROJECT_DIR)/build
 THREADS     ?= 8
-LANES       ?= 2
+LANES       ?= 1
 
 SDC         = $(PROJECT_DIR)/flow/constraints/eri_engine.sdc
 RTL         = $(sort $(wildcard rtl/*.v))

@@ -43,8 +43,6 @@ set_clock_uncertainty -hold  8   [get_clocks {core_clk row_clk apb_clk}]
 # The clamp enable reaches the clamps through a test-mode gate whose output
 # is low while the clamps are engaged. func_off holds it low, so every
 # switched output is a constant zero.
-set clamp_gate_out [get_pins -hierarchical -filter "name == Y" *u_clamp_gate*]
-
 switch $mode {
     func_on {
         # functional, domain on
@@ -55,7 +53,7 @@ switch $mode {
         # functional, domain off and clamped
         set_case_analysis 0 [get_ports test_mode]
         set_case_analysis 0 [get_ports scan_en]
-        set_case_analysis 0 $clamp_gate_out
+        set_case_analysis 0 [get_pins u_aon.u_pwr.u_clamp_gate/Y]
     }
     shift {
         # scan shift, clamps released by test_mode
@@ -131,11 +129,13 @@ foreach {first last clock} {0 7 core_clk 8 9 row_clk 10 10 apb_clk} {
 }
 
 if {$mode eq "flow"} {
-    # The enables are timed against every clock here, so that the flow
-    # buffers them and repairs hold on the shift paths.
+    # test_mode is static in every mode. scan_en is timed against every
+    # clock here, so that the flow buffers it and repairs hold on the shift
+    # paths.
+    set_case_analysis 0 [get_ports test_mode]
     foreach clock {core_clk row_clk apb_clk} {
-        set_input_delay -clock $clock -max $scan_delay -add_delay [get_ports {scan_en test_mode}]
-        set_input_delay -clock $clock -min 0           -add_delay [get_ports {scan_en test_mode}]
+        set_input_delay -clock $clock -max $scan_delay -add_delay [get_ports scan_en]
+        set_input_delay -clock $clock -min 0           -add_delay [get_ports scan_en]
     }
 }
 
