@@ -1,0 +1,162 @@
+.. ==========================================================================
+.. specification.rst : eri_engine block specification
+.. ==========================================================================
+
+================================
+eri_engine block specification
+================================
+
+1. Design
+=========
+
+``eri_engine`` computes primitive electron-repulsion integrals (ab|cd) by the
+McMurchie-Davidson method for Cartesian shells up to d, in FP32. It is one
+flat ASAP7 block of about 51,000 cells and 11 SRAM macros, clocked at
+800 MHz. Sixty-four engines sit in rows of eight, abutted east to west, and a
+544-bit row bus runs through every engine of a row.
+
+A quartet enters as three 256-bit beats on the quartet stream. Pair setup
+forms the Gaussian products of the bra and ket pairs and their Hermite
+expansion coefficients, the Boys unit forms the scaled Boys values, two FMA
+lanes build the Hermite Coulomb integrals R_tuv, and the contraction lanes
+form every Cartesian integral of the quartet, which leaves on the integral
+stream as 128-bit beats of four FP32 results. Successive quartets overlap in
+three stages through double-buffered coefficient and R storage.
+
+The block has two power domains that share VSS. VDD_ERI carries the datapath
+and every SRAM and is switched off by the board regulator between Fock
+builds. VDD_AON carries the row bus stage, the APB register file, the power
+controller and the clamps. The hierarchy follows the domains: ``u_aon``
+(module ``eri_aon``) is always on and ``u_eri`` (module ``eri_core``) is
+switched.
+
+The ports, formats, registers and sequences seen from outside are specified
+in the interface document (``interface.rst``). The modules and their internal
+interfaces are in the microarchitecture document (``microarchitecture.rst``).
+
+2. Clocks, resets and modes
+===========================
+
+The three clocks are mutually asynchronous. Every crossing uses a two-flop
+synchronizer behind the ``sync_2ff`` wrapper, with a four-phase handshake and
+held data for buses. The clocks are listed below.
+
+============  ========  ==================  =================  =========
+Clock         Period    Setup uncertainty   Hold uncertainty   Domain
+============  ========  ==================  =================  =========
+``core_clk``  1.25 ns   35 ps               8 ps               VDD_ERI
+``row_clk``   1.00 ns   30 ps               8 ps               VDD_AON
+``apb_clk``   10.0 ns   300 ps              8 ps               VDD_AON
+============  ========  ==================  =================  =========
+
+Each reset port is asynchronous at the pin and passes a ``reset_sync`` in
+its own clock domain, and every flip-flop has a synchronous reset because no
+ASAP7 scan flop has an asynchronous one. The effect of each reset alone is
+stated in the interface document, section 8.
+
+Timing is signed off in the three modes below. One constraint file serves all
+of them and selects the mode by the variable ``SIGNOFF_MODE``.
+
+============  ==================  =============================================
+Mode          Clocks              Case analysis
+============  ==================  =============================================
+``func_on``   functional periods  ``test_mode`` = 0, ``scan_en`` = 0
+``func_off``  functional periods  as ``func_on``, and the output of the
+                                  test-mode gate of the clamp enable held at 1
+``shift``     all three at 10 ns  ``test_mode`` = 1, ``scan_en`` = 1
+============  ==================  =============================================
+
+3. Units
+========
+
+The units, their clock and their size are listed below. Sizes are the
+synthesis estimates of each unit at ``PERIOD`` = 1.1 ns, except where marked
+as planned.
+
+=================  =================================================  ============
+Unit               Contents                                           Cells
+=================  =================================================  ============
+``qin_unpack``     beat framing, three-beat descriptor store          planned 1,500
+``pair_setup``     one FMA, reciprocal and exp sequences, E products  planned 8,000
+``boys``           one FMA, SEC-DED decode, Taylor sum, recursion     planned 6,500
+``hermite_r``      two FMA lanes, R recursion, bank addressing        11,491
+``xbar``           E buffer and R bank port network, ket sign         planned 2,500
+``contract_ctl``   contraction loops and lanes                        planned 11,000
+``out_buf``        result packing, ring, integral stream              planned 1,500
+``sequencer``      stage tokens, records, stop and idle               planned 3,000
+``mbist``          March C- engine                                    planned 2,500
+``core_regs``      datapath registers, forwarded accesses             planned 500
+``apb_regs``       APB slave, always-on registers, forwarding         planned 1,000
+``pwr_ctl``        power state machine, clamp enable                  planned 200
+``iso_clamp``      174 AND2 clamps                                    174
+``row_stage``      1,088 flip-flops with synchronous reset            planned 2,200
+``fp32_fma``       FP32 fused multiply-add, four stages (each)        3,858
+=================  =================================================  ============
+
+``CONTRACTION_LANES`` (1 to 3) sets the number of contraction lanes. It is
+set to the value whose synthesized cell count lies nearest 51,000 (section 9).
+
+4. Pipeline and throughput
+==========================
+
+A quartet passes three stages: input and pair setup (S1), Boys and R build
+(S2), and contraction with output (S3). A quartet holds its E buffer set from
+S1 to the end of S3, and there are two sets, so three quartets can never need
+sets at once and the sustained interval is the larger of the longest stage
+and (S1 + S2 + S3) / 2.
+
+The R round trip, from a bank read through the operand select and the FMA to
+the dependent bank write, is 8 cycles against the limit of 10: address at the
+macro (1), read and operand select (1), FMA (4), write-back register (1),
+write (1). Assertions in ``hermite_r`` hold it at every element.
+
+The stage lengths below are counted by the unit tests.
+
+=================  ==========  ==========  =======
+Stage              (ss|ss)     (pp|pp)     (dd|dd)
+=================  ==========  ==========  =======
+S2, R build        1           53          294
+=================  ==========  ==========  =======
+
+5. Numerical definitions
+========================
+
+Every arithmetic step is one fused multiply-add with the exact addend
+pre-scale, as stated in the interface document, section 4, and the FP32
+unit's section below. The reference model in ``model/`` executes the same
+steps in the same data order, so the RTL is bit-exact to it for every input.
+The hardware schedule is free, but the steps are not.
+
+The model's accuracy was checked against a float64 McMurchie-Davidson
+evaluation with Boys values from mpmath (``python3 -m model.check_eri``).
+Over 60 random quartets with shells s to d, exponents from 0.1 to 50 and
+centres within 2 bohr of the origin, the worst error relative to the largest
+integral of the quartet was 4.2e-6. Where every integral of a quartet lies
+below 1e-30 the error is taken against 1e-30, because FP32 flushes values
+below 2^-126 and such quartets are zero to the engine.
+
+.. include:: spec/fp32.rst
+
+.. include:: spec/hermite_r.rst
+
+6. Memories
+===========
+
+The eleven macros are the kit's fakeram views, behind wrappers that hold the
+BIST multiplexer and a clock gate. The project writes its own simulation
+model for each (``sim/macros/``), because the kit's register-file model has
+the wrong ports and the others OR their writes.
+
+=================  ==================  =====  ==============  ============  =========================
+Role               Macro               Count  Size (um)       Orientation   Use
+=================  ==================  =====  ==============  ============  =========================
+E buffers          fakeram_256x64      4      16.72 x 42.00   MY, pins east bra and ket, two sets
+Boys table         fakeram7_2048x39    1      20.33 x 166.60  R90, pins south F_m(T_i) with SEC-DED
+R banks            fakeregfile_128x64  4      8.36 x 33.60    facing the    1R1W, two halves
+                                                              crossbar
+Output buffer      fakeram_256x128     2      16.72 x 84.00   R0, pins west 512-row result ring
+=================  ==================  =====  ==============  ============  =========================
+
+The macro area is 10,129 um2.
+
+.. include:: spec/datapath_control.rst
