@@ -137,7 +137,13 @@ below 2^-126 and such quartets are zero to the engine.
 
 .. include:: spec/fp32.rst
 
+.. include:: spec/pair_setup.rst
+
+.. include:: spec/boys.rst
+
 .. include:: spec/hermite_r.rst
+
+.. include:: spec/contraction.rst
 
 6. Memories
 ===========
@@ -147,16 +153,127 @@ BIST multiplexer and a clock gate. The project writes its own simulation
 model for each (``sim/macros/``), because the kit's register-file model has
 the wrong ports and the others OR their writes.
 
-=================  ==================  =====  ==============  ============  =========================
-Role               Macro               Count  Size (um)       Orientation   Use
-=================  ==================  =====  ==============  ============  =========================
-E buffers          fakeram_256x64      4      16.72 x 42.00   MY, pins east bra and ket, two sets
-Boys table         fakeram7_2048x39    1      20.33 x 166.60  R90, pins south F_m(T_i) with SEC-DED
-R banks            fakeregfile_128x64  4      8.36 x 33.60    facing the    1R1W, two halves
-                                                              crossbar
-Output buffer      fakeram_256x128     2      16.72 x 84.00   R0, pins west 512-row result ring
-=================  ==================  =====  ==============  ============  =========================
+=================  ==================  =====  ==============  ================  =========================
+Role               Macro               Count  Size (um)       Orientation       Use
+=================  ==================  =====  ==============  ================  =========================
+E buffers          fakeram_256x64      4      16.72 x 42.00   MY, pins east     bra and ket, two sets
+Boys table         fakeram7_2048x39    1      20.33 x 166.60  R90, pins south   F_m(T_i) with SEC-DED
+R banks            fakeregfile_128x64  4      8.36 x 33.60    to the crossbar   1R1W, two halves
+Output buffer      fakeram_256x128     2      16.72 x 84.00   R0, pins west     512-row result ring
+=================  ==================  =====  ==============  ================  =========================
 
 The macro area is 10,129 um2.
 
 .. include:: spec/datapath_control.rst
+
+7. Power intent
+===============
+
+The UPF (``flow/eri_engine.upf``) defines two domains that share VSS.
+PD_AON holds the top and ``u_aon`` on VDD_AON, and PD_ERI holds ``u_eri`` on
+VDD_ERI. Every output of ``u_eri`` passes an AND2 clamp in ``u_aon`` whose
+other input is the clamp enable after the test-mode gate, so a clamped
+output is zero. Synthesis keeps the two instances apart with the ports of the
+RTL, so that no gate ever combines signals of both domains, and the layout
+sorts cells into the domains by their instance path.
+
+.. include:: spec/power.rst
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 2:1 rectangle sized for a starting utilization of 52%. The
+first synthesis at one contraction lane gave 7,709 um2 of standard cells,
+and with the macros' 10,129 um2 the floorplan stage counts 17,837 um2. A 2:1
+outline of 17,837 / 0.52 = 34,300 um2 is 131.0 um tall, which is rounded up to
+486 rows of 0.27 um:
+
+=============================  ===============================
+Quantity                       Value
+=============================  ===============================
+Die and core                   262.44 x 131.22 um (34,437 um2)
+Rows                           486, 0.27 um, less four cut at
+                               the region edges
+Utilization at the floorplan   51.8% (``make place`` log)
+=============================  ===============================
+
+8.2 Regions
+-----------
+
+VDD_ERI fills one exclusive rectangle from y = 3.24 to y = 111.24 um over
+the full width. The north band (111.24 to 131.22 um, 20 um) and the south
+strip (0 to 3.24 um, twelve rows) are always on. The band holds the APB
+slave, the power controller and the row bus stage, whose 544 stage 1
+flip-flops gather at the west end and the 544 stage 2 flip-flops at the east
+end, with the repeaters of the flop-to-flop leg between them. The strip holds
+the clamps and port buffers of the south outputs. The rows that touch a
+region edge are removed, because the grid generator leaves their rails
+without straps.
+
+8.3 Macros
+----------
+
+The macros are placed by ``flow/scripts/macros.tcl``, which finds them by
+their master and places them from the data flow, west to east.
+
+===================  ===========================  ========================================
+Macro                Place (lower left, um)       Reason
+===================  ===========================  ========================================
+Boys table, R90      x = 47.90, y = 88.83         under the band, pins south toward the
+                                                  Boys logic strip
+E buffers 0 to 3     x = 10 + 19.72 k, y = 34.85  one row, 3 um pin channels, pins east
+R banks 0 and 1      x = 112.00, 121.88, MY       pins east, toward the crossbar
+R banks 2 and 3      x = 145.75, 155.57, R0       pins west, toward the crossbar
+Output buffer 0, 1   x = 223.0, 242.7, y = 7.30   east end above the integral pins,
+                                                  pins west toward the lane
+===================  ===========================  ========================================
+
+The middle column adds up, from north to south, as band (20), halo (2),
+Boys table (20.33), Boys logic (at least 10), halo (2), E buffers (42),
+channel to the strip (31.6) and strip (3.24), which is 131.22 um.
+
+8.4 Pins
+--------
+
+The row bus enters on the west edge and leaves on the east edge at the same
+heights and layers, bit j of the 544-bit bus (data 0 to 511, then sideband)
+on M4 for even j and M6 for odd j, one pin per track from 1 um above the
+band's lower edge. The quartet stream and ``core_clk`` sit on the west half
+of the south edge, the integral stream on the east half, and the APB, power
+handshake, test and scan ports, ``row_clk`` and ``apb_clk`` on the north edge
+between the band ends.
+
+9. Power grid
+=============
+
+Each domain has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6
+straps (0.288 um, 5.4 um pitch), and M7 (0.544 um), M8 and M9 (1.6 um)
+straps at 8 um pitch that run out to the die edge, so that the two domains'
+upper straps interleave and VSS is joined in metal. Always-on M7 straps
+cross the switched region every 25 um and join the south strip to the band.
+Every macro takes its M4 supply rails from the M5 straps.
+
+The bumps lie on a 50 um grid centred on the die, with power and VSS in a
+checkerboard. Of the eight power bumps, the two at the west and east ends of
+the top row, over the band ends, carry VDD_AON and the rest VDD_ERI. Each
+bump feeds the M9 straps under a 16 um pad.
+
+10. Sizing of the contraction
+=============================
+
+``CONTRACTION_LANES`` was set after the first full synthesis at 1.25 ns, to
+the value whose cell count lies nearest the planned 51,000. The counts are
+listed below.
+
+=====  ========  ==========================================
+Lanes  Cells     Note
+=====  ========  ==========================================
+1      56,687    chosen
+2      60,851
+3      60,895    the third lane is not built (review I4)
+=====  ========  ==========================================
+
+The flat count with the two domains kept apart is 56,151 cells.
