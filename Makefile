@@ -30,3 +30,86 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 # ==========================================================================
 place: $(NETLIST)
 	$(FLOW_CMD) place
+
+# ==========================================================================
+# Placement checks
+# ==========================================================================
+PLACED_ODB  = $(FLOW_WORK)/results/asap7/eri_engine/base/3_3_place_gp.odb
+CHECK_DIR   = $(BUILD_DIR)/checks
+KIT         = $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach name,fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64 fakeram_256x128,$(KIT)/lef/$(name).lef)
+
+.PHONY: check-place
+check-place:
+	@mkdir -p $(CHECK_DIR)
+	@for mode in func_on func_off shift flow; do \
+	  env CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(SDC) CHECK_LEFS="$(CHECK_LEFS)" \
+	  CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_DIR=$(CHECK_DIR) \
+	  $$( [ $$mode = flow ] || echo SIGNOFF_MODE=$$mode ) \
+	  $$( [ $$mode = func_on ] || echo CHECK_SDC_ONLY=1 ) \
+	  $(PLACE_CHECK_CMD) flow/scripts/check_place.tcl > $(CHECK_DIR)/place_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) " $(CHECK_DIR)/place_$$mode.log | sed "s/^/$$mode: /"; \
+	  if grep -qE "\[WARNING STA-[0-9]+\].*(not found|no .* match)" $(CHECK_DIR)/place_$$mode.log; then \
+	    echo "$$mode: FAIL  sdc/names  a constraint matches nothing"; status=1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# ==========================================================================
+# Unit tests and the model
+# ==========================================================================
+UNIT_TESTS  = fp32_fma pair_setup qin_unpack boys hermite_r contract aon mbist core_control core_bist
+UNIT_DIR    = $(BUILD_DIR)/unit
+
+.PHONY: unit model-check
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@failed=""; for name in $(UNIT_TESTS); do \
+	  if [ -f tests/unit/gen_$$name.py ]; then \
+	    python3 tests/unit/gen_$$name.py $(UNIT_DIR)/$$name > $(UNIT_DIR)/$$name.gen.log 2>&1 || failed="$$failed $$name"; \
+	  fi; \
+	  $(SIM_CMD) -f tests/unit/$$name.f --top $${name}_tb --seed 1 +vectors=$(UNIT_DIR)/$$name \
+	    > $(UNIT_DIR)/$$name.log 2>&1; \
+	  if grep -q "UNIT PASS" $(UNIT_DIR)/$$name.log; then echo "PASS  unit $$name"; \
+	  else echo "FAIL  unit $$name"; failed="$$failed $$name"; fi; \
+	done; [ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+model-check:
+	python3 -m model.check_eri 40 1
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+SIGNOFF_CONFIG = signoff/eri_engine.toml
+CI_CHECKS      = lock,design,bench,mutants
+
+.PHONY: signoff-ci ci
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/ci
+
+ci: model-check unit signoff-ci place check-place check-floorplan equiv early
+
+# ==========================================================================
+# Placed design: floorplan check, picture and early sign-off
+# ==========================================================================
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/eri_engine/base
+PLACED_DEF   = $(FLOW_RESULTS)/3_place.odb.def
+PICTURE      = doc/images/placement.png
+EARLY_DIR    = $(BUILD_DIR)/signoff/early
+
+.PHONY: check-floorplan picture early
+check-floorplan:
+	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_CMD) 3_place.odb.def
+
+picture: $(PLACED_DEF)
+	mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PROJECT_DIR)/$(PICTURE) \
+	  $(FLOW_CMD) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR)

@@ -18,12 +18,14 @@ export ERI_SDC_FILE    = $(SDC_FILE)
 export CORNER          = WC
 export CORNERS         = slow fast
 export ASAP7_USE_VT    = RVT LVT SLVT
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
-
 MACRO_NAMES            = fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64 fakeram_256x128
-export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+# The macros have one view, so both corners read it; without it every path
+# into a macro would go untimed.
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # ==========================================================================
@@ -33,8 +35,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # specification's floorplan section.
 export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA       = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export DIE_WIDTH      ?= 254.016
-export DIE_HEIGHT     ?= 127.008
+export DIE_WIDTH      ?= 262.440
+export DIE_HEIGHT     ?= 131.220
 
 export FLOORPLAN_TCL_DIR   = $(PROJECT_DIR)/flow/scripts
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macros.tcl
@@ -51,9 +53,12 @@ export MACRO_ROWS_HALO_Y   = 1
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/scripts/sort_domains.tcl
 
 # ==========================================================================
 # Routing
 # ==========================================================================
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+

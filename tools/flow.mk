@@ -38,3 +38,38 @@ FLOW_CMD      = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # ==========================================================================
 SIM_CMD       = poppy sim
 EQUIV_CMD     = eqcheck
+
+# ==========================================================================
+# Checks on the placed database
+# ==========================================================================
+PLACE_CHECK_CMD = laypnr -exit
+
+# ==========================================================================
+# Equivalence of the placed netlist
+# ==========================================================================
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real build folder with the netlists one folder below.
+EQUIV_DIR     = $(BUILD_DIR)/equiv
+EQUIV_DB      = $(FLOW_WORK)/results/asap7/eri_engine/base/3_place.odb
+COMMA        := ,
+EQUIV_LIBS    = $(subst ' ','$(COMMA) ',$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
+
+.PHONY: equiv
+equiv:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top eri_engine -G CONTRACTION_LANES=$(LANES) --ignore-assertions \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	  laypnr -exit tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@STAGES@|$$(realpath $(SYNTH_DIR)/stages)|" \
+	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; exit $$status
+
+# ==========================================================================
+# Netlist simulation
+# ==========================================================================
+NETLIST_WRITE_CMD = laypnr -exit
+NETLIST_SIM_CMD   = poppy sim -nospecify --seed 1 --top netlist_tb

@@ -24,6 +24,11 @@ read_rtl -top eri_engine -parameter CONTRACTION_LANES=$lanes -ignore_assertions 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFL* DFFH*_ASAP7_75t_SL DFFH*_ASAP7_75t_L}
 set_register_policy keep
 set_keep_registers
+
+# The two domains stay apart with the ports of the text, so that no logic
+# crosses a domain border, and every cell name starts with the path of its
+# domain's instance, because the layout sorts cells into the domains by name.
+set_keep_hierarchy -ports eri_core eri_aon
 link_design eri_engine
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
@@ -32,7 +37,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ==========================================================================
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/eri_engine.v
+write_netlist -flat -paths $out_dir/eri_engine.v
 report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 report_results
