@@ -129,14 +129,12 @@ foreach {first last clock} {0 7 core_clk 8 9 row_clk 10 10 apb_clk} {
 }
 
 if {$mode eq "flow"} {
-    # test_mode is static in every mode. scan_en is timed against every
-    # clock here, so that the flow buffers it and repairs hold on the shift
-    # paths.
+    # test_mode and scan_en only change between test phases, never at speed,
+    # and every signed-off mode holds both constant. The flow leaves scan_en
+    # free, so that the shift paths through the scan inputs are timed and
+    # repaired with the functional ones, and only its own fan-out is cut.
     set_case_analysis 0 [get_ports test_mode]
-    foreach clock {core_clk row_clk apb_clk} {
-        set_input_delay -clock $clock -max $scan_delay -add_delay [get_ports scan_en]
-        set_input_delay -clock $clock -min 0           -add_delay [get_ports scan_en]
-    }
+    set_false_path -from [get_ports scan_en]
 }
 
 # ==========================================================================
