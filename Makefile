@@ -34,7 +34,7 @@ place: $(NETLIST)
 # ==========================================================================
 # Placement checks
 # ==========================================================================
-PLACED_ODB  = $(FLOW_WORK)/results/asap7/eri_engine/base/3_3_place_gp.odb
+PLACED_ODB  = $(FLOW_WORK)/results/asap7/eri_engine/base/3_place.odb
 CHECK_DIR   = $(BUILD_DIR)/checks
 KIT         = $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef \
@@ -46,7 +46,7 @@ check-place:
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func_on func_off shift flow; do \
 	  env CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(SDC) CHECK_LEFS="$(CHECK_LEFS)" \
-	  CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_DIR=$(CHECK_DIR) \
+	  CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_DIR=$(CHECK_DIR) FLOORPLAN_TCL_DIR=flow/scripts \
 	  $$( [ $$mode = flow ] || echo SIGNOFF_MODE=$$mode ) \
 	  $$( [ $$mode = func_on ] || echo CHECK_SDC_ONLY=1 ) \
 	  $(PLACE_CHECK_CMD) flow/scripts/check_place.tcl > $(CHECK_DIR)/place_$$mode.log 2>&1; \
@@ -113,3 +113,50 @@ picture: $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR)
+
+# ==========================================================================
+# Netlist simulations
+# ==========================================================================
+# The final database once the flow writes one, the placed one until then.
+NETLIST_RESULTS = $(FLOW_WORK)/results/asap7/eri_engine/base
+NETLIST_DB     ?= $(firstword $(wildcard $(NETLIST_RESULTS)/6_final.odb) $(NETLIST_RESULTS)/3_place.odb)
+NETLIST_DIR    ?= $(BUILD_DIR)/netlist
+NETLIST_SIM_V   = $(NETLIST_DIR)/eri_engine_sim.v
+SCAN_REPORT    ?= $(FLOW_WORK)/reports/asap7/eri_engine/base/scan_chains.rpt
+NETLIST_TESTS   = known power_off bist scan
+
+.PHONY: netlist $(addprefix netlist-,$(NETLIST_TESTS))
+
+# The kit models its RVT cells only. LVT and SLVT cells have the same
+# functions, so the simulated copy of the netlist names their RVT twins.
+$(NETLIST_SIM_V): $(NETLIST_DB) tests/netlist/write_netlist.tcl
+	mkdir -p $(NETLIST_DIR)
+	NETLIST_DB=$(NETLIST_DB) NETLIST_DIR=$(NETLIST_DIR) \
+	  $(NETLIST_WRITE_CMD) tests/netlist/write_netlist.tcl > $(NETLIST_DIR)/write.log 2>&1 \
+	  || { tail -5 $(NETLIST_DIR)/write.log; exit 1; }
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(NETLIST_DIR)/eri_engine.v > $@
+
+$(addprefix netlist-,$(NETLIST_TESTS)): netlist-%: $(NETLIST_SIM_V)
+	NETLIST_SIM="$(NETLIST_SIM_CMD)" NETLIST_DIR=$(NETLIST_DIR) SCAN_REPORT=$(SCAN_REPORT) \
+	  sh tests/netlist/run.sh $*
+
+netlist:
+	failed=""; for name in $(NETLIST_TESTS); do \
+	  $(MAKE) --no-print-directory netlist-$$name || failed="$$failed $$name"; \
+	done; [ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# ==========================================================================
+# Congestion maps after global routing
+# ==========================================================================
+GRT_DEF        = $(FLOW_RESULTS)/5_1_grt.odb.def
+CONGESTION_DIR = $(BUILD_DIR)/pictures
+
+.PHONY: congestion
+$(GRT_DEF): $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_CMD) 5_1_grt.odb.def
+
+congestion: $(GRT_DEF)
+	mkdir -p $(CONGESTION_DIR)
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(GRT_DEF) CONGESTION_STEM=$(CONGESTION_DIR)/congestion \
+	  $(FLOW_CMD) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion

@@ -124,9 +124,9 @@ held for the plan as written.
    * - S3
      - A repair buffer on the clamp enable in the switched region leaves the south clamps unknown when the rail is off
      - high
-     - The enable crosses the region in metal; cells the flow adds are sorted by the nets they serve, so buffers of always-on nets stay in the always-on area
-     - placement domain sort and supply count in the flow; a check that every driver of an always-on net sits on VDD_AON is not written yet
-     - open
+     - The switched region is exclusive, so always-on cells (the clamp enable's buffers among them) can only sit in the band or the strip; cells the flow adds take the domain of their driver; nets that join both domains and the clamps are held against repair
+     - ``make check-place`` (isolation: no always-on load of a switched net except a clamp input); netlist power-off simulation (``make netlist-power_off``)
+     - see README
    * - S4
      - A core reset in mid-quartet leaves the stream misaligned for good
      - high
@@ -181,3 +181,8 @@ implementation.
      - low
      - None: one lane is built (the count nearest 51,000 cells), and ``CONTRACTION_LANES`` = 3 builds two
      - none; CONFIG reports the parameter
+   * - I5
+     - The floorplan's timing repair replaced an always-on inverter by a switched inverter of the same signal, so an always-on register read a switched cell with no clamp; found by the netlist power-off simulation
+     - high
+     - Nets that join both domains and the clamp cells are held before any repair, and released only while scan insertion rewires flip-flops
+     - ``make check-place`` (isolation); ``make netlist-power_off``

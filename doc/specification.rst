@@ -277,3 +277,13 @@ Lanes  Cells     Note
 =====  ========  ==========================================
 
 The flat count with the two domains kept apart is 56,151 cells.
+
+11. Test
+========
+
+Scan uses eleven chains, none of which crosses a power domain, and the
+macros are covered by March C- BIST through APB (section 6 and the
+datapath control section). Clock gates take ``test_mode`` on their test
+enable.
+
+.. include:: spec/scan.rst

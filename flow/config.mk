@@ -39,6 +39,7 @@ export DIE_WIDTH      ?= 262.440
 export DIE_HEIGHT     ?= 131.220
 
 export FLOORPLAN_TCL_DIR   = $(PROJECT_DIR)/flow/scripts
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scripts/protect.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macros.tcl
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/regions.tcl
@@ -53,7 +54,7 @@ export MACRO_ROWS_HALO_Y   = 1
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/scripts/sort_domains.tcl
 
 # ==========================================================================

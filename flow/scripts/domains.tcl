@@ -42,24 +42,43 @@ proc make_eri_region {} {
     puts "domains: $count cells in region ERI"
 }
 
-# A cell the flow added serves the switched domain when every other cell on
-# its signal nets is in the ERI group.
-proc serves_eri {inst group} {
-    set seen 0
+# A cell the flow added is switched when a switched cell drives it, so that
+# no always-on input floats when the rail is off, or when it drives only
+# switched cells, as the leaves of the scan enable tree do. Every other added
+# cell stays always on.
+proc in_eri_group {inst} {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        return [expr {[$group getName] eq "ERI"}]
+    }
+    return [expr {[[$inst getMaster] isBlock] && [is_eri_inst $inst]}]
+}
+
+proc driven_from_eri {inst} {
     foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                return [in_eri_group [$other getInst]]
+            }
+        }
+        return 0
+    }
+    return 0
+}
+
+proc loads_all_eri {inst} {
+    set seen 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
         if {[llength [$net getBTerms]] > 0} { return 0 }
         foreach other [$net getITerms] {
-            set peer [$other getInst]
-            if {$peer eq $inst} continue
-            set peer_group [$peer getGroup]
-            if {[[$peer getMaster] isBlock] && [is_eri_inst $peer]} {
-                incr seen
-                continue
-            }
-            if {$peer_group eq "NULL" || [$peer_group getName] ne "ERI"} { return 0 }
+            if {$other eq $iterm} continue
+            if {![in_eri_group [$other getInst]]} { return 0 }
             incr seen
         }
     }
@@ -76,9 +95,10 @@ proc sort_new_cells {} {
         set joined 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL"} continue
+            if {[string match "u_aon.*" [$inst getName]]} continue
             set master [$inst getMaster]
             if {[$master isBlock] || [$master getType] ne "CORE"} continue
-            if {[serves_eri $inst $group]} {
+            if {[driven_from_eri $inst] || [loads_all_eri $inst]} {
                 $group addInst $inst
                 incr joined
             }
@@ -88,8 +108,74 @@ proc sort_new_cells {} {
     puts "domains: $total added cells joined region ERI"
 }
 
-# Cells in the ERI region get VDD_ERI, every other cell VDD_AON. Taps and
-# fill have no group, so they are sorted by where they sit.
+# Nets that join cells of both domains are held as they are, so that no
+# repair or restructuring shares logic across the border or moves a load
+# past a clamp. Port nets and constants stay free, so that scan_en gets its
+# tree and the clamps' constant inputs get tie cells. Scan insertion
+# releases the hold while it rewires flip-flops and takes it again after.
+proc switched_cell {inst} {
+    if {[$inst getGroup] ne "NULL" || [[ord::get_db_block] findGroup ERI] ne "NULL"} {
+        return [in_eri_group $inst]
+    }
+    return [is_eri_inst $inst]
+}
+
+proc boundary_net {net} {
+    if {[$net getSigType] ne "SIGNAL"} { return 0 }
+    if {[llength [$net getBTerms]] > 0} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match "TIE*" [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set switched 0
+    set always_on 0
+    foreach iterm [$net getITerms] {
+        if {[switched_cell [$iterm getInst]]} {
+            set switched 1
+        } else {
+            set always_on 1
+        }
+    }
+    return [expr {$switched && $always_on}]
+}
+
+proc hold_boundary {flag} {
+    set block [ord::get_db_block]
+    set held 0
+    foreach net [$block getNets] {
+        if {[boundary_net $net]} {
+            $net setDoNotTouch $flag
+            incr held
+        }
+    }
+    puts "domains: $held boundary nets [expr {$flag ? {held} : {released}}]"
+}
+
+# Every net driven in the switched domain may reach always-on cells only at
+# a clamp input. Returns the list of offending loads.
+proc unclamped_loads {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![in_eri_group $driver]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[in_eri_group $load]} continue
+            if {[string match "u_aon.u_iso.*" [$load getName]]} continue
+            lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+# Cells of the ERI group get VDD_ERI, every other logic cell VDD_AON. Taps,
+# fill and decaps have no group, so they are sorted by where they sit.
 proc connect_supplies {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -106,6 +192,9 @@ proc connect_supplies {} {
             set switched [expr {[$group getName] eq "ERI"}]
         } elseif {[$master isBlock]} {
             set switched [is_eri_inst $inst]
+        } elseif {[$master getType] eq "CORE"} {
+            # logic outside the group is always on, wherever it sits before legalization
+            set switched 0
         } else {
             set switched 0
             if {[$inst isPlaced]} {

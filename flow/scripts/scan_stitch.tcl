@@ -273,11 +273,17 @@ dict for {index entry} $chains {
     set source_cell [$source getInst]
     set tail {}
     if {$domain eq "switched"} {
-        # the clamp input that the RTL ties low
+        # the clamp input that the RTL ties low, possibly through buffers
+        # that the border hold kept; they go with the tie once unloaded
         set tied NULL
         foreach pin [$source_cell getITerms] {
             if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
             set driver [[$pin getNet] getFirstOutput]
+            while {$driver ne "NULL" && [scan::is_buffer [$driver getInst]]
+                   && [llength [[$driver getNet] getITerms]] == 2} {
+                set input [scan::single_input [$driver getInst]]
+                set driver [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+            }
             if {$driver ne "NULL" && [scan::is_tie [$driver getInst]]} {
                 set tied $pin
             }
