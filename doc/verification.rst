@@ -126,7 +126,7 @@ Run                    Sequence and checks                                      
                        the first result beat of the first (dd|dd) quartet and
                        ``FIGURE peak_end_ns`` the last beat of the last one.
                        QUARTETS must count every quartet.
-``+test=mixed``        46 quartets of random shells from s to d with random gaps    Req. 1, R3, R6,
+``+test=mixed``        48 quartets of random shells from s to d with random gaps    Req. 1, R3, R6,
                        on ``qin_valid`` (30%) and random ``iout_ready`` (60%),      R7, interface
                        among them (dd|dd), (dp|dd) and (dd|dp) at random            sections 2 and 4
                        geometry, (dd|dd), (dp|dd) and (dd|dp) at T = 1e5 and
@@ -136,8 +136,11 @@ Run                    Sequence and checks                                      
                        the shell word, a bra pair whose exp(-mu AB^2)
                        underflows, coefficients of infinity, NaN, 3e38 and a
                        subnormal, and exponents or centres that make pair setup
-                       meet infinities and NaN. QUARTETS and STATUS are read
-                       during the traffic.
+                       meet infinities and NaN. Among the last, an infinite
+                       centre and a ket with C.x = 2e19 and D at the origin
+                       make pair setup multiply an infinity that meets no zero,
+                       so the result is an infinity and not a NaN. QUARTETS and
+                       STATUS are read during the traffic.
 ``+test=core_reset``   ``core_rst_n`` asserted while results are in flight under    verification
                        back-pressure and one beat into a quartet, with a            paragraph,
                        forwarded STATUS read started during the reset. The read     interface sections
@@ -192,7 +195,14 @@ Run                    Sequence and checks                                      
                        with the inject bit on macros 2 and 9 reports macro 2
                        alone. With ENABLE set and the table invalid,
                        ``qin_ready`` stays low. The whole table (2,048 words) is
-                       then reloaded and the waiting quartets match.
+                       then reloaded and the waiting quartets match. Last, a
+                       BIST of the table alone is stopped by ``core_rst_n`` in
+                       its second element, aimed at row 64 (section 5).
+                       BIST_STATUS, STATUS and ECC_STATUS must read zero after
+                       the reset. TABLE_VALID is then set without a reload, and
+                       two (ss|ss) quartets at grid points 0 and 1 must match
+                       the model on the table that BIST left, with an
+                       uncorrectable error in ECC_STATUS.
 =====================  ===========================================================  ===================
 
 The testbench sees only the ports, so the internal bounds that findings R6
@@ -217,6 +227,17 @@ generator takes the check bits from the reference model (``model/secded.py``),
 so a stored single error is one bit away from the code word that a normal
 TABLE_DATA write would store.
 
+A core reset keeps the Boys table, so a BIST that the reset stops leaves
+its rows as far as March C- got: in the second element (up: read 0, write 1)
+the rows below the current one hold 39 ones and the rows above it the zeros
+of the first element. A word of 39 ones has a syndrome of weight five, so it
+is reported as uncorrectable and its data bits pass as 0xFFFFFFFF. The run
+asserts ``core_rst_n`` 2,152 ``core_clk`` cycles after the BIST_CTRL write
+ends, which the datapath control specification puts at about row 64 of
+the 2,048 x 10 + 4 cycle test, and the quartets read rows 0 and 1 and rows of
+128 and above only. Any stop between rows 2 and 127 gives the same results.
+The generator models that table (``interrupted_bist_table``).
+
 The run lengths at one contraction lane are listed below as simulated time.
 All eight runs together take about 5 s of processor time in Verilator.
 
@@ -224,16 +245,112 @@ All eight runs together take about 5 s of processor time in Verilator.
 Run             Simulated time
 ==============  ==============
 workload        114 us
-mixed           255 us
+mixed           256 us
 core_reset      15 us
 row_reset       13 us
 apb_reset       31 us
 power_down      116 us
 secded          21 us
-bist            167 us
+bist            170 us
 ==============  ==============
 
-6. Not covered
+6. Mutants
+==========
+
+Six mutants of the sign-off draw survived the eight runs as they were
+first written. Two are now caught, and four change nothing that the port
+interface specifies, as the table below gives. Sign-off's own proof has
+since shown the first of those four to be equivalent, and the mutant check
+now counts 29 of 30 general mutants and 18 of 20 control mutants caught.
+
+=====================  ==========================================================  =================
+Mutant                 Change and effect                                           Outcome
+=====================  ==========================================================  =================
+``mbist.v:81``         Bit 1 of the first row of the next element stuck at 1.      caught by
+                       Elements 1, 2 and 5 start at row 2. A good macro still      ``bist``
+                       passes, but a BIST that a core reset stops leaves rows 0
+                       and 1 at zero.
+``fp32_fma.v:209``     ``special_inf_3`` of the pair setup FMA stuck at 0. An      caught by
+                       infinite operand gives a signed zero.                       ``mixed``
+``boys.v:757``         ``grid_point`` loaded without ``result_valid``. This adds   no output changes
+                       a load only when the result of step 41 is still in the
+                       pipeline at a core reset, and step 41 of every
+                       computation writes ``grid_point`` before its first table
+                       read.
+``fp32_seed.v:43``     Bit 20 of the zero reciprocal seed inverted. The seed of    no output changes
+                       1/x for x of 2^126 or more becomes 0x00100000. The seed
+                       only enters the FMA, which reads a subnormal operand as a
+                       zero of its sign in every position.
+``core_regs.v:199``    ``load_addr`` loaded in every cycle but the TABLE_DATA      no output changes
+                       write. It is used only in the cycle after a write, and
+                       TABLE_ADDR never changes in the cycle before one, because
+                       forwarded accesses are at least two cycles apart.
+``hermite_r.v:284``    ``~miss0`` of the second operands stuck at 0. A group       timing only
+                       reads a row that it already holds. The results are
+                       unchanged and the R build takes four cycles more from
+                       L = 3.
+=====================  ==========================================================  =================
+
+The build times of the Hermite R unit are part of its own specification,
+and its unit test fails on the last mutant. The port interface fixes no
+latency of a quartet and the workload figure is a bound, so the testbench
+does not check that count.
+
+7. Netlist checks
+=================
+
+Four scripts run the placed netlist in the simulator, in four-state logic
+from an unknown start (``make netlist-known``, ``netlist-power_off``,
+``netlist-bist`` and ``netlist-scan``, or ``make netlist`` for all four).
+They take the final database of the layout flow once it exists and the
+placed one until then. ``tests/netlist/write_netlist.tcl`` writes the
+netlist and two include files for the testbench ``tests/netlist/netlist_tb.sv``:
+tasks that force and release every net that a cell of the switched domain
+drives out of it, and the QN pins of every always-on flip-flop. The cells
+come from the PDK's Verilog models and the macros from ``sim/macros/``.
+The PDK models its RVT cells only, so the simulated copy of the netlist
+names the RVT twin of each LVT and SLVT cell. Each script prints a PASS or
+FAIL line for every check and exits with 1 on any failure, on a missing
+input or on a check that found nothing to compare.
+
+=================  ============================================================
+Script             Checks
+=================  ============================================================
+``known``          After the resets, ``qin_ready``, ``iout_valid``,
+                   ``iout_last``, ``apb_pready``, ``apb_pslverr`` and
+                   ``pwr_ack`` are never unknown through a power-up, a table
+                   load, twelve quartets of the ``row_reset`` vectors
+                   compared with the model, and a power-down. The row bus is
+                   bit-exact on every cycle.
+``power_off``      After a power-down, the nets leaving the switched domain
+                   are forced unknown for about 2 us of APB accesses and
+                   quartet offers. Every output must stay known and the
+                   switched outputs zero, every always-on flip-flop known and
+                   the row bus bit-exact. After the release, a core reset, a
+                   power-up and a reload, the ``power_down`` vectors of group
+                   1 must match the model.
+``bist``           March C- on all 11 macros through APB passes, and a fault
+                   injected into macro 2 is reported there alone.
+``scan``           With ``test_mode`` and ``scan_en`` high and all clocks at
+                   10 ns, every chain is flushed with zeros and then shifted
+                   with random bits, chain 10 with alternating ones and zeros
+                   (review finding R2). Each output must follow its input
+                   after the length and with the inversion that the flow's
+                   chain report gives, so the first edge of the pattern
+                   measures the length.
+=================  ============================================================
+
+``power_off`` fails on the placed database of the current flow. The
+floorplan step's netlist restructuring removed the always-on inverter that
+fed the hold path of the APB address register, so the always-on gate
+``u_aon._4364_`` now reads ``u_eri._056793_``, a cell of the switched domain.
+With VDD_ERI off the register ``u_aon.u_apb.xaddr[6]`` turns unknown. The
+same script passes on the synthesized database, whose 174 nets leave the
+switched domain through clamps alone. A repair buffer of the placement
+(``load_slew7844``) is also left outside the switched group while a switched
+flip-flop drives it, which changes no value in simulation.
+
+8. Not covered
 ==============
 
 The testbench leaves the cases below to other checks or open. A fall of
