@@ -18,4 +18,5 @@ Run          Stage reached     Core WNS (ps)    TNS (ps)  Hold (ps)  Overflow   
 place-01     detail placement  not read         not read  not read   not run     not run     61,779 instances
 place-02     detail placement  -835.9           -205,873  -1.9       not run     not run     55% (3_place)
 place-03     placement repair  +49.4            0         +19.9      not run     not run     62,512 cells, 55%
+place-04     placement repair  +46.2            0         +20.2      not run     not run     56% (3_place)
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================

@@ -16,22 +16,30 @@ the crossbar and the output buffer at the east end.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the
-layout flow through placement exist; routing, the full sign-off run and RTL
-freeze are open. Figures below come from commit named in each row's run.
+The block is **not signed off**. The RTL, the reference model, the bench
+and the layout flow through placement are in place and pass CI; the clock
+trees, routing, the full sign-off run and RTL freeze are open. The figures
+below come from the commit that adds this table and from the runs named in
+each row (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, OCV | 1.25 ns | +49.4 ps WNS after placement repair, ideal clocks | `runs/place-03.rst` |
-| Row clock | 1.00 ns | +266.7 ps WNS after placement repair | `runs/place-03.rst` |
-| APB clock | 10.0 ns | +5,090 ps WNS after placement repair | `runs/place-03.rst` |
-| Hold at FF | no violation | not run (placement timed at SS only) | |
-| Sustained (pp\|pp) rate at two lanes | 900 cycles or less | not measured yet | |
-| Cells (planned 51,000) | CONTRACTION_LANES 1 to 3, nearest 51,000 | 56,151 synthesized at one lane | `doc/specification.rst` section 10 |
-| Outline | 2:1 at 52% start | 262.44 x 131.22 um, 51.8% at floorplan | `make place` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +46.2 ps WNS after placement repair, ideal clocks | `runs/place-04.rst` |
+| Row clock | 1.00 ns | +281.3 ps WNS after placement repair | `runs/place-04.rst` |
+| APB clock | 10.0 ns | +5,019 ps WNS after placement repair | `runs/place-04.rst` |
+| Hold, FF corner | no violation | +20.2 ps with ideal clocks; not run at FF after the tree | `runs/place-04.rst` |
+| Sustained (pp\|pp) rate at two lanes | 900 cycles or less | 326 (652 cycles at one lane, scaled by 1 x 0.5) | bench `+test=workload` |
+| Cells, planned 51,000 | CONTRACTION_LANES nearest 51,000 | one lane: 56,687 (two: 60,851, three: 60,895) | `doc/specification.rst` section 10 |
+| Outline | 2:1 at 52% | 262.44 x 131.22 um, 51.7% at the floorplan | `make check-floorplan` |
 | SLVT share | at most 35% of cells | 7.0% after placement repair | `runs/place-03.rst` |
 | Static IR drop, both rails | at most 3% at 1.25 x peak | not run | |
-| Sign-off, three modes | SIGNOFF PASS | not run | |
+| Isolation | clamps on every switched output | 0 unclamped always-on loads; netlist power-off simulation passes | `make check-place`, `make netlist` |
+| Sign-off, three modes | SIGNOFF PASS | not run; CI runs lock, design, bench, mutants and the early checks | `.ci/run` |
+
+Sign-off checks run so far: `lock`, `design`, `bench` (eight runs, 26 s),
+`mutants` (29 of 30 and 18 of 20 caught), `crossings`, `structure` and the
+early `sdc`, `constrained`, `exceptions` and tap checks all pass. Equivalence
+of the placed, scan-stitched netlist with the RTL is proved.
 
 ## Building and testing
 
@@ -40,8 +48,9 @@ The test command is
     .ci/run
 
 which runs `make ci`: the model's accuracy check, the unit tests, the
-sign-off checks `lock,design,bench` and the layout flow through placement
-with its checks. Results go to `build/`, which may be a link to a scratch
+sign-off checks `lock,design,bench,mutants`, the layout flow through
+placement with its checks, equivalence and the early sign-off checks. It
+took 7 minutes on a clean checkout. Results go to `build/`, which may be a link to a scratch
 folder.
 
 The project needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`) with
@@ -58,7 +67,12 @@ equivalence, their versions and the step each runs are listed in
 | `make check-place` | constraint, macro and supply checks on the placed database |
 | `make unit` | unit tests of every RTL unit |
 | `make model-check` | the FP32 model against a float64 evaluation |
-| `make signoff-ci` | `signoff run` on the lock, design and bench checks |
+| `make signoff-ci` | `signoff run` on the lock, design, bench and mutant checks |
+| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make equiv` | the placed netlist proved equal to the RTL |
+| `make early` | sign-off's early constraint and tap checks on the placed DEF |
+| `make netlist` | netlist simulations: known outputs, power-off, BIST, scan shift |
+| `make picture` | the placement picture in `doc/images` |
 
 ## Documents
 
