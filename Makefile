@@ -28,8 +28,15 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 # ==========================================================================
 # Layout to global placement
 # ==========================================================================
-place: $(NETLIST)
+# Memory abstracts with their pin edge opened, for the whole layout
+OPEN_LEFS   = $(foreach name,fakeram7_2048x39 fakeregfile_128x64,$(FLOW_WORK)/kit/$(name).lef)
+
+place: $(NETLIST) $(OPEN_LEFS)
 	$(FLOW_CMD) place
+
+$(FLOW_WORK)/kit/%.lef: flow/scripts/macro_lef.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/scripts/macro_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@
 
 # ==========================================================================
 # Placement checks
@@ -113,6 +120,41 @@ picture: $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR)
+
+# ==========================================================================
+# Clock trees, routing and the final layout
+# ==========================================================================
+# Each stage starts again from the database that the stage before saved,
+# and that database is built first only where it is missing.
+FINAL_DIR    = $(BUILD_DIR)/final
+
+.PHONY: cts route final handoff
+cts: | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_CMD) do-cts
+
+route: | $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_CMD) do-route
+
+final: | $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_CMD) do-final do-gds
+
+handoff: | $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/eri_engine.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/eri_engine.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/eri_engine.v
+
+$(FLOW_RESULTS)/3_place.odb: | $(NETLIST) $(OPEN_LEFS)
+	$(FLOW_CMD) place
+
+$(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_CMD) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_CMD) do-route
+
+$(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_CMD) do-final do-gds
 
 # ==========================================================================
 # Netlist simulations

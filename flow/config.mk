@@ -20,7 +20,12 @@ export CORNERS         = slow fast
 export ASAP7_USE_VT    = RVT LVT SLVT
 MACRO_NAMES            = fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64 fakeram_256x128
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
-export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+# The Boys table and the R banks take the run-time copies of their
+# abstracts that the top Makefile writes, with the pin edge opened for vias.
+OPEN_MACROS            = fakeram7_2048x39 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(filter-out $(OPEN_MACROS),$(MACRO_NAMES)),$(PLATFORM_DIR)/lef/$(name).lef) \
+                         $(foreach name,$(OPEN_MACROS),$(WORK_HOME)/kit/$(name).lef)
 
 # The macros have one view, so both corners read it; without it every path
 # into a macro would go untimed.
@@ -44,6 +49,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macros.tcl
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/regions.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/scripts/grid_openings.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
@@ -58,8 +64,29 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/scripts/sort_domains.tcl
 
 # ==========================================================================
+# Clock trees
+# ==========================================================================
+# Port delays follow the trees, so timing is repaired in the post-tree hook
+# after the constraints are read again.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# ==========================================================================
 # Routing
 # ==========================================================================
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# Repair on the global routes adds buffers, which take the supply of the
+# rows they stand in before the routes are saved.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_supplies.tcl
+
+# ==========================================================================
+# Final report
+# ==========================================================================
+# Fill cells get their supplies by place, and M8 and M9 get resistance for
+# the drop analysis of both supplies.
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/scripts/final.tcl
+export PWR_NETS_VOLTAGES     = VDD_ERI $(VOLTAGE) VDD_AON $(VOLTAGE)

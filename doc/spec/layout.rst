@@ -1,0 +1,67 @@
+.. ==========================================================================
+.. layout.rst : clock trees, routing and the final layout
+.. ==========================================================================
+
+==================================
+Clock trees, routing and the GDS
+==================================
+
+1. Clock trees
+==============
+
+Each clock gets one tree from its port. The trees are built after
+placement with the clock wires priced at M5, and timing is repaired only
+after the constraints are read again, because the port delays count from
+the mean clock arrival at the registers. The trees are listed below with
+the figures of the current layout at the slow corner.
+
+============  =======  ============================  ===================
+Clock         Sinks    Serves                        Port registers
+============  =======  ============================  ===================
+``core_clk``  9,154    flops and the 15 clock gates  within 21 ps
+                       of the memory wrappers
+``row_clk``   1,090    both row bus stages           within 4 ps
+``apb_clk``   96       the always-on band            within 2 ps
+============  =======  ============================  ===================
+
+The tree drives the clock gates of the memory wrappers 110 to 190 ps ahead
+of the flops, so that the macro clock pins come close to them. The tree and
+repair cells of the switched region join its group and take VDD_ERI; those
+in the band and the strip take VDD_AON.
+
+Hold is repaired to a margin of 10 ps at the fast corner, which also covers
+the hold time of the memories' inputs. Every input port gets a buffer of
+its own, and every output port that is driven from logic gets one too.
+
+2. Memory abstracts
+===================
+
+The kit's memory abstracts reach their M4 supply rails to within 0.024 um
+of the signal pins, which leaves no room for a via on a pin. The Boys table
+lies on its side, so every one of its pins is reached by a via from M5, and
+the R banks face 1.5 um channels where the router lands vias on pins too.
+The layout therefore reads run-time copies of these two abstracts, in which
+the rails start 0.3 um and the M4 obstruction 0.1 um from the pin edge.
+Pins, size and all other layers are the kit's. Sign-off must read the same
+copies.
+
+3. Grid openings
+================
+
+Three changes are made to the grid after it is built:
+
+* Every M5 strap that crosses the Boys table's pin edge is cut from 0.8 um
+  below the edge to 0.2 um above it.
+* Over the row bus pins, the band's M6 straps stop 4 um short of both die
+  edges.
+* A via that lies inside a larger via of the same net is removed.
+
+All supplies stay in one piece after the changes.
+
+4. Placement edge row
+=====================
+
+The highest row left in the switched region, at y = 110.70 um, carries no
+cells. OpenROAD's placement check counts that row as outside the region
+once the rows at the region's top edge are cut, so the row is blocked
+between its tap cells before the clock trees are built.
