@@ -202,3 +202,17 @@ congestion: $(GRT_DEF)
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(GRT_DEF) CONGESTION_STEM=$(CONGESTION_DIR)/congestion \
 	  $(FLOW_CMD) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+# ==========================================================================
+# Full sign-off
+# ==========================================================================
+# Rebuilds the layout to GDS, then runs the whole sign-off and the project's
+# own checks on the final database.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: signoff
+signoff: handoff
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff/full
+	$(MAKE) check-place PLACED_ODB=$(FINAL_ODB)
+	$(MAKE) check-floorplan PLACED_DB=$(FINAL_ODB)
+	$(MAKE) netlist NETLIST_DB=$(FINAL_ODB)
