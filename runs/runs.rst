@@ -10,7 +10,10 @@ Every layout run that decided something is listed below, newest last, with
 a record of its own. Slacks are at the slow corner with ideal clocks, 5% OCV
 and the specification's uncertainties, from ``make place`` and the
 placement repair step of the flow. Runs before routing have no overflow or
-DRC figure.
+DRC figure. From the clock trees on, clocks are propagated, and the slacks
+of routed runs are sign-off's worst over the three modes (setup at the slow
+corner, hold at the fast one). Overflow counts the gcell edges over the
+derated capacity, and DRC the router's own markers.
 
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================
 Run          Stage reached     Core WNS (ps)    TNS (ps)  Hold (ps)  Overflow    DRC         Area (cells, util.)
@@ -19,4 +22,10 @@ place-01     detail placement  not read         not read  not read   not run    
 place-02     detail placement  -835.9           -205,873  -1.9       not run     not run     55% (3_place)
 place-03     placement repair  +49.4            0         +19.9      not run     not run     62,512 cells, 55%
 place-04     placement repair  +46.2            0         +20.2      not run     not run     56% (3_place)
+cts-01       clock trees       +25.0            0         +10.0      not run     not run     57%
+route-01     global route      not read         not read  not read   stopped     not run     57%
+route-02     detailed route    +19.3            0         not read   27 edges    2,309       57%
+route-03     final, GDS        +48.5            0         +6.2       25 edges    0           9,161 um2, 56%
+route-04     final, GDS        +28.2            0         +10.2      40 edges    0           9,281 um2, 57%
+route-05     final, GDS        +40.7            0         +10.3      40 edges    0           9,302 um2, 57%
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================
