@@ -53,15 +53,17 @@ proc open_window {layer_name x0 y0 x1 y1} {
 }
 
 # ==========================================================================
-# Boys table pin edge
+# Boys table pin edge and M5 straps
 # ==========================================================================
 # The table lies on its side with its M4 pins on the south edge, which the
-# router reaches only by a via from M5 straight above each pin. The M5
-# straps that cross that edge would cover about one pin in five, so each is
-# cut from 0.8 um below the edge (clear of the first row's rail vias) to
-# 0.2 um above it (clear of the pin vias by the wide-metal spacing, and
-# short of the table's rails, which start 0.3 um in). The parts on both
-# sides stay joined to the M6 straps and the rails.
+# router reaches only by a via from M5 straight above each pin, and with
+# its M4 rails running north-south, parallel to the M5 straps, which meet
+# only the few rails they happen to lie on. Every M5 strap over the table
+# is therefore cut from 0.8 um below the pin edge (clear of the first row's
+# rail vias) to the table's north edge: the pins get every M5 track, and
+# the rails take stacked vias to the M6 straps instead (below). The parts
+# south and north of the table stay joined to the rows there and to the M6
+# straps.
 set boys {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
@@ -73,8 +75,150 @@ if {[llength $boys] != 1} {
 }
 set edge [[lindex $boys 0] getBBox]
 set cut [open_window M5 [$edge xMin] [expr {[$edge yMin] - round(0.8 * $dbu)}] \
-    [$edge xMax] [expr {[$edge yMin] + round(0.2 * $dbu)}]]
-puts "grid_openings: $cut M5 straps cut at the Boys table's pin edge"
+    [$edge xMax] [$edge yMax]]
+puts "grid_openings: $cut M5 straps cut over the Boys table"
+
+# ==========================================================================
+# Boys table rails
+# ==========================================================================
+# Each of the table's north-south M4 rails is joined to every M6 strap of its net
+# that crosses it, by a stacked via: two V4 cuts, an M5 pad on the M5 track
+# inside the rail as tall as the strap, and two V5 cuts. A stack is left out
+# where the pad would come within 0.08 um of another M5 shape (the wide-metal
+# spacing is 0.072 um), and within 1 um of the pin edge.
+proc boys_rail_stacks {inst} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set m5    [$tech findLayer M5]
+    set m6    [$tech findLayer M6]
+    set via45 [$tech findVia VIA45]
+    set via56 [$tech findVia VIA56]
+    if {$via45 eq "NULL" || $via56 eq "NULL"} {
+        error "grid_openings: VIA45 or VIA56 missing from the technology"
+    }
+    set master [$inst getMaster]
+    if {[$inst getOrient] ne "R90"} {
+        error "grid_openings: Boys table in [$inst getOrient], R90 expected"
+    }
+    lassign [$inst getLocation] ox oy
+    set mh [$master getHeight]
+    set bbox [$inst getBBox]
+
+    # rails in die coordinates: R90 takes (x, y) to (H - y, x)
+    set rails {}
+    foreach net {VDD_ERI VSS} pin {VDD VSS} {
+        foreach mpin [[$master findMTerm $pin] getMPins] {
+            foreach geo [$mpin getGeometry] {
+                if {[[$geo getTechLayer] getName] ne "M4"} continue
+                lappend rails [list $net \
+                    [expr {$ox + $mh - [$geo yMax]}] [expr {$oy + [$geo xMin]}] \
+                    [expr {$ox + $mh - [$geo yMin]}] [expr {$oy + [$geo xMax]}]]
+            }
+        }
+    }
+
+    # M6 straps over the table, and every M5 shape near it
+    set straps {}
+    set m5_shapes {}
+    set m4_vias {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMax] <= [$bbox xMin] || [$box xMin] >= [$bbox xMax]
+                    || [$box yMax] <= [$bbox yMin] || [$box yMin] >= [$bbox yMax]} continue
+                if {![$box isVia] && [$box getTechLayer] eq $m6} {
+                    lappend straps [list [$net getName] $swire [$box yMin] [$box yMax]]
+                }
+                if {[touches_layer $box $m5]} {
+                    lappend m5_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                if {[$box isVia] && [touches_layer $box [$tech findLayer M4]]} {
+                    lappend m4_vias [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    set pitch  [expr {round(0.048 * $dbu)}]
+    set offset [expr {round(0.012 * $dbu)}]
+    set half   [expr {round(0.012 * $dbu)}]
+    set enc    [expr {round(0.023 * $dbu)}]
+    set gap    [expr {round(0.080 * $dbu)}]
+    set step   [expr {round(0.064 * $dbu)}]
+    set keep   [expr {[$bbox yMin] + round(1.0 * $dbu)}]
+    set made 0
+    set skipped 0
+    set bare 0
+    foreach rail $rails {
+        set joined 0
+        lassign $rail net rx0 ry0 rx1 ry1
+        # M5 tracks that hold the V4 cut's M4 enclosure inside the rail
+        set tracks {}
+        set x [expr {$offset + $pitch * int(ceil(double($rx0 + $enc - $offset) / $pitch))}]
+        while {$x + $enc <= $rx1} {
+            lappend tracks $x
+            incr x $pitch
+        }
+        if {[llength $tracks] == 0} {
+            error "grid_openings: no M5 track inside the rail at [expr {$rx0 / double($dbu)}]"
+        }
+        foreach strap $straps {
+            lassign $strap strap_net swire sy0 sy1
+            if {$strap_net ne $net || $sy0 < $ry0 || $sy1 > $ry1 || $sy0 < $keep} continue
+            set placed ""
+            foreach x $tracks {
+                set clear 1
+                foreach shape $m5_shapes {
+                    lassign $shape bx0 by0 bx1 by1
+                    if {$bx1 + $gap > $x - $half && $bx0 - $gap < $x + $half
+                        && $by1 + $gap > $sy0 && $by0 - $gap < $sy1} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    set placed $x
+                    break
+                }
+            }
+            if {$placed eq ""} {
+                incr skipped
+                continue
+            }
+            set x $placed
+            set yc [expr {($sy0 + $sy1) / 2}]
+            odb::dbSBox_create $swire $m5 [expr {$x - $half}] $sy0 [expr {$x + $half}] $sy1 STRIPE
+            foreach dy [list -$step $step] {
+                odb::dbSBox_create $swire $via45 $x [expr {$yc + $dy}] STRIPE
+                odb::dbSBox_create $swire $via56 $x [expr {$yc + $dy}] STRIPE
+            }
+            lappend m5_shapes [list [expr {$x - $half}] $sy0 [expr {$x + $half}] $sy1]
+            incr made
+            incr joined
+        }
+        # a rail that an M5 strap of its own net covers has the generator's vias
+        if {$joined == 0} {
+            foreach v $m4_vias {
+                lassign $v vnet vx0 vy0 vx1 vy1
+                if {$vnet eq $net && $vx0 >= $rx0 && $vx1 <= $rx1 && $vy0 >= $ry0 && $vy1 <= $ry1} {
+                    set joined 1
+                    break
+                }
+            }
+        }
+        if {$joined == 0} {
+            incr bare
+            puts "grid_openings: Boys table rail of $net at x [expr {$rx0 / double($dbu)}] joined to no strap"
+        }
+    }
+    puts "grid_openings: [llength $rails] Boys table rails, $made stacked vias to the M6 straps, $skipped left out beside M5 shapes, $bare rails without one"
+    if {$bare > 0} {
+        error "grid_openings: $bare Boys table rails reach no M6 strap"
+    }
+}
+boys_rail_stacks [lindex $boys 0]
 
 # ==========================================================================
 # Row bus pins

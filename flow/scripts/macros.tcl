@@ -34,6 +34,39 @@ set boys_x [expr {($geo(die_w) - $geo(boys_w)) / 2.0}]
 set boys_y [expr {$geo(die_h) - $geo(band_h) - $geo(halo) - $geo(boys_h)}]
 place_at [lindex $boys 0] $boys_x $boys_y R90
 
+# The rows between the table and the band hold no cells: the M5 straps
+# over the table are cut away for its pins and rails (grid_openings.tcl),
+# so cells there would draw their current along the M2 rails from beyond
+# the table's ends. Those rows keep only their parts beyond the table.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set table [[$block findInst [lindex $boys 0]] getBBox]
+set band  [expr {round(($geo(die_h) - $geo(band_h)) * $dbu)}]
+set split 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$table yMax] || [$box yMax] > $band} continue
+    if {[$box xMax] <= [$table xMin] || [$box xMin] >= [$table xMax]} continue
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] x0 y0
+    set x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {([$table xMin] - $x0) / $spacing}]
+    if {$west > 0} {
+        odb::dbRow_create $block ${name}_west $site $x0 $y0 $orient HORIZONTAL $west $spacing
+    }
+    set east_x [expr {$x0 + $spacing * int(ceil(double([$table xMax] - $x0) / $spacing))}]
+    set east [expr {($x1 - $east_x) / $spacing}]
+    if {$east > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y0 $orient HORIZONTAL $east $spacing
+    }
+    incr split
+}
+puts "macros: $split rows cut back beside the Boys table"
+
 # ==========================================================================
 # E buffers
 # ==========================================================================

@@ -48,9 +48,11 @@ foreach {grid domain upper_offset} {aon_grid CORE 2.0 eri_grid ERI 6.0} {
 # ==========================================================================
 # Macro grids
 # ==========================================================================
-# Every macro takes its M4 supply rails from the M5 straps. On the Boys
-# table, which lies on its side, the rails run north-south under the M5
-# straps.
+# Every macro takes its M4 supply rails from the M5 straps. The Boys
+# table lies on its side, so its rails run north-south, parallel to the M5
+# straps, which meet only the few rails they happen to lie on; the M5
+# straps over it are cut away after the grid is built, and each rail takes
+# stacked vias to the M6 straps that cross it (grid_openings.tcl).
 define_pdn_grid -name eri_macros -voltage_domains ERI -macro \
     -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid eri_macros -layers {M4 M5}
