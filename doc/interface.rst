@@ -272,8 +272,11 @@ Reset            Effect
                  output ring, the datapath registers (TABLE_VALID and ENABLE
                  among them) and a running BIST are lost. The Boys table keeps
                  its contents but must be marked valid again. ``qin_ready``
-                 and ``iout_valid`` are low during the reset. A forwarded APB
-                 access completes after the reset ends.
+                 and ``iout_valid`` are low from the fifth ``core_clk`` edge
+                 of the reset on, once it has passed its synchronizer and
+                 acted; from a power-on state they are undefined before
+                 that. A forwarded APB access completes after the reset
+                 ends.
 ``row_rst_n``    Clears both row bus stages. Nothing else is affected.
 ``apb_rst_n``    Resets the APB register file and the power controller. If
                  ``pwr_req`` is high and the state was ON, the state stays ON
