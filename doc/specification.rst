@@ -252,9 +252,14 @@ between the band ends.
 Each domain has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6
 straps (0.288 um, 5.4 um pitch), and M7 (0.544 um), M8 and M9 (1.6 um)
 straps at 8 um pitch that run out to the die edge, so that the two domains'
-upper straps interleave and VSS is joined in metal. Always-on M7 straps
+upper straps interleave and VSS is joined in metal. The always-on domain's
+M8 straps are 0.49 um wide at 1.06 um pitch (0.04 um apart, which M8 allows
+below 0.5 um of width), since they carry the band's current east-west
+between its bumps and the row bus clusters at the band ends. Always-on M7 straps
 cross the switched region every 25 um and join the south strip to the band.
-Every macro takes its M4 supply rails from the M5 straps.
+Every macro takes its M4 supply rails from the M5 straps; the Boys table,
+which lies on its side, takes stacked vias to the M6 straps instead (layout
+section).
 
 The bumps lie on a 50 um grid centred on the die, with power and VSS in a
 checkerboard. Of the eight power bumps, the two at the west and east ends of
@@ -287,3 +292,12 @@ datapath control section). Clock gates take ``test_mode`` on their test
 enable.
 
 .. include:: spec/scan.rst
+
+12. Layout
+==========
+
+The clock trees, the run-time memory abstracts, the changes made to the
+power grid after it is built and the placement edge row are specified in
+the section that follows.
+
+.. include:: spec/layout.rst

@@ -25,14 +25,22 @@ set_voltage_domain -name ERI -region ERI -power VDD_ERI -ground VSS -secondary_p
 # ==========================================================================
 # Standard cell grids
 # ==========================================================================
-foreach {grid domain upper_offset} {aon_grid CORE 2.0 eri_grid ERI 6.0} {
+# The always-on domain's M8 straps carry the band's current east-west, from
+# its bumps to the row bus clusters at the band ends, so they cover M8 as
+# fully as its rules allow: straps under 0.5 um wide need only 0.04 um of
+# spacing, and 0.49 um at 1.06 um pitch gives each net 46% of the band's
+# height, against 32% for 1.8 um straps at the 1.0 um spacing of wide metal.
+foreach {grid domain upper_offset m8_width m8_spacing m8_pitch} {
+    aon_grid CORE 2.0 0.49 0.04 1.06
+    eri_grid ERI  6.0 1.6  1.0  8.0
+} {
     define_pdn_grid -name $grid -voltage_domains $domain
     add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid $grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.256 -pitch 8.0 -offset $upper_offset -extend_to_boundary
-    add_pdn_stripe -grid $grid -layer M8 -width 1.6   -spacing 1.0   -pitch 8.0 -offset $upper_offset -extend_to_boundary
+    add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $upper_offset -extend_to_boundary
     add_pdn_stripe -grid $grid -layer M9 -width 1.6   -spacing 1.0   -pitch 8.0 -offset $upper_offset -extend_to_boundary
     if {$grid eq "eri_grid"} {
         add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch 25.0 -offset 11.0 -nets VDD_AON -extend_to_boundary
