@@ -89,7 +89,7 @@ model-check:
 # Sign-off
 # ==========================================================================
 SIGNOFF_CONFIG = signoff/eri_engine.toml
-CI_CHECKS      = lock,design,bench,mutants
+CI_CHECKS      = lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci ci
 signoff-ci:
@@ -117,6 +117,15 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PROJECT_DIR)/$(PICTURE) \
 	  $(FLOW_CMD) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+
+# The routed block, from the DEF that the handoff copies out
+ROUTED_PICTURE = doc/images/routed.png
+.PHONY: picture-routed
+picture-routed:
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/eri_engine.def PICTURE_FILE=$(PROJECT_DIR)/$(ROUTED_PICTURE) \
+	  $(FLOW_CMD) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR)
@@ -192,6 +201,7 @@ netlist:
 # ==========================================================================
 GRT_DEF        = $(FLOW_RESULTS)/5_1_grt.odb.def
 CONGESTION_DIR = $(BUILD_DIR)/pictures
+# The M6 map, where the row bus runs, is kept reduced in doc/images (ImageMagick).
 
 .PHONY: congestion
 $(GRT_DEF): $(FLOW_RESULTS)/5_1_grt.odb
@@ -202,6 +212,7 @@ congestion: $(GRT_DEF)
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(GRT_DEF) CONGESTION_STEM=$(CONGESTION_DIR)/congestion \
 	  $(FLOW_CMD) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	convert $(CONGESTION_DIR)/congestion_M6.png -resize 900x -colors 64 doc/images/congestion_m6.png
 
 # ==========================================================================
 # Full sign-off
@@ -209,10 +220,23 @@ congestion: $(GRT_DEF)
 # Rebuilds the layout to GDS, then runs the whole sign-off and the project's
 # own checks on the final database.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# A whole run took about 10 GB at four jobs (runs/signoff-01.rst).
+# SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv.
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_RECORD ?=
 
-.PHONY: signoff
+.PHONY: signoff check-final
+# Utilization, SLVT share and clock insertion delay of the routed block
+check-final:
+	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final
+
+# Every part runs whatever the others give; the target fails if any part
+# fails. SIGNOFF OPEN (every miss on the pending list) exits 0.
 signoff: handoff
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff/full
-	$(MAKE) check-place PLACED_ODB=$(FINAL_ODB)
-	$(MAKE) check-floorplan PLACED_DB=$(FINAL_ODB)
-	$(MAKE) netlist NETLIST_DB=$(FINAL_ODB)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) check-place PLACED_ODB=$(FINAL_ODB) || failed="$$failed check-place"; \
+	$(MAKE) check-floorplan PLACED_DB=$(FINAL_ODB) || failed="$$failed check-floorplan"; \
+	$(MAKE) netlist NETLIST_DB=$(FINAL_ODB) || failed="$$failed netlist"; \
+	$(MAKE) check-final || failed="$$failed check-final"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }

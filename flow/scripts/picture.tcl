@@ -1,7 +1,7 @@
 # ==========================================================================
-# picture.tcl : placement picture of the block
+# picture.tcl : picture of the placed or routed block
 # ==========================================================================
-# PICTURE_DEF names the placed DEF and PICTURE_FILE the PNG. The LEFs are
+# PICTURE_DEF names the placed or final DEF and PICTURE_FILE the PNG. The LEFs are
 # the flow's own, from its settings. Without the GUI the view is set by
 # display options, and macros carry their instance names.
 
