@@ -36,8 +36,8 @@ README.
      - Chain 10 flushed with 0101 engages the clamps every other shift cycle and zeroes half of chains 0 to 7
      - high
      - The clamp enable passes an OR gate with ``test_mode``, which releases the clamps in test mode; ``func_off`` holds the gate output
-     - scan shift simulation through all eleven chains, chain 10 alternating
-     - open
+     - scan shift simulation through all eleven chains, chain 10 alternating (``make netlist-scan`` on the final netlist)
+     - passes (route-06)
    * - R3
      - (dd|dd) at T = 1.25e5: F_8 underflows and the recursion returns F_0 = 0
      - high
@@ -84,8 +84,8 @@ README.
      - 12 um band over the Boys macro gives too few tracks for 544 row bus bits
      - medium
      - Band about 20 um tall and sparsely placed
-     - first global route with congestion map
-     - open
+     - first global route with congestion map (``make congestion``, ``doc/images/congestion_m6.png``)
+     - passes (route-06: 29 gcell edges over the derated capacity, none over the real one; 0 router violations)
    * - R11
      - A 2x2 E buffer stack leaves 1.7 um for the Boys logic
      - medium

@@ -65,7 +65,12 @@ section 7.
 ====================
 
 ``core_clk``, ``row_clk`` and ``apb_clk`` are asynchronous to each other,
-and each reset pin is asynchronous and synchronized inside. The port
+and each reset pin is asynchronous and synchronized inside. Every flip-flop
+has a synchronous reset, so from chip power-on the block's outputs are
+undefined until each reset has passed its two-flop synchronizer and acted:
+``qin_ready`` and ``iout_valid`` are low from the fifth ``core_clk`` edge of
+``core_rst_n`` on, and the clamps hold once ``apb_rst_n`` has acted on the
+power controller. The port
 budgets count from the mean clock arrival at the block's own registers, so
 the chip's clock tree must deliver each clock to the pin with the latency
 that the block's timing models state.

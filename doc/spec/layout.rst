@@ -13,7 +13,7 @@ Each clock gets one tree from its port. The trees are built after
 placement with the clock wires priced at M5, and timing is repaired only
 after the constraints are read again, because the port delays count from
 the mean clock arrival at the registers. The trees are listed below with
-the figures of the current layout at the slow corner.
+the figures of run cts-01 at the slow corner.
 
 ============  =======  ============================  ===================
 Clock         Sinks    Serves                        Port registers
@@ -48,15 +48,23 @@ copies.
 3. Grid openings
 ================
 
-Three changes are made to the grid after it is built:
+Four changes are made to the grid after it is built:
 
-* Every M5 strap that crosses the Boys table's pin edge is cut from 0.8 um
-  below the edge to 0.2 um above it.
+* Every M5 strap over the Boys table is cut from 0.8 um below its pin edge
+  to its north edge. The table lies on its side, so its M4 rails run
+  parallel to the M5 straps, which would join only the few rails they
+  happen to cover, and the pins need every M5 track.
+* Each of the table's 434 M4 rails instead takes a stacked via (two V4
+  cuts, an M5 pad on a track inside the rail, two V5 cuts) to every M6
+  strap of its net that crosses it: 1,736 stacks, and no rail without one.
 * Over the row bus pins, the band's M6 straps stop 4 um short of both die
   edges.
 * A via that lies inside a larger via of the same net is removed.
 
-All supplies stay in one piece after the changes.
+All supplies stay in one piece after the changes. Because the table's
+M5 straps are gone, the rows between the table and the band are cut back
+to their parts beyond the table's ends when the macros are placed: cells
+there would draw their current along the M2 rails from beyond the table.
 
 4. Placement edge row
 =====================
