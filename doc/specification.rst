@@ -253,9 +253,12 @@ Each domain has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6
 straps (0.288 um, 5.4 um pitch), and M7 (0.544 um), M8 and M9 (1.6 um)
 straps at 8 um pitch that run out to the die edge, so that the two domains'
 upper straps interleave and VSS is joined in metal. The always-on domain's
-M8 straps are 0.49 um wide at 1.06 um pitch (0.04 um apart, which M8 allows
-below 0.5 um of width), since they carry the band's current east-west
-between its bumps and the row bus clusters at the band ends. Always-on M7 straps
+M8 straps are 1.8 um wide at 5.6 um pitch, since they carry the band's
+current east-west between its bumps and the row bus clusters at the band
+ends. Each grid's M9 straps end at its own domain's edge, so an M8 VSS strap
+across the die between the region's last M8 strap and the band's first
+joins the VSS M9 straps of both, which are extended to it, and the VSS M7
+straps that cross it. Always-on M7 straps
 cross the switched region every 25 um and join the south strip to the band.
 Every macro takes its M4 supply rails from the M5 straps; the Boys table,
 which lies on its side, takes stacked vias to the M6 straps instead (layout

@@ -111,9 +111,9 @@ mode     = "func_on"
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
-sources.VDD_AON = [["M9", 28.600, 118.067], ["M9", 36.600, 118.067], ["M9", 228.600, 118.067], ["M9", 236.600, 118.067]]
+sources.VDD_AON = [["M9", 28.600, 119.755], ["M9", 36.600, 119.755], ["M9", 228.600, 119.755], ["M9", 236.600, 119.755]]
 sources.VDD_ERI = [["M9", 24.600, 17.325], ["M9", 32.600, 17.325], ["M9", 80.600, 65.610], ["M9", 88.600, 65.610], ["M9", 128.600, 17.325], ["M9", 128.600, 108.125], ["M9", 136.600, 17.325], ["M9", 136.600, 108.125], ["M9", 176.600, 65.610], ["M9", 184.600, 65.610], ["M9", 224.600, 17.325], ["M9", 232.600, 17.325]]
-sources.VSS = [["M9", 30.000, 65.610], ["M9", 38.000, 65.610], ["M9", 74.000, 117.925], ["M9", 78.000, 16.025], ["M9", 82.000, 117.925], ["M9", 86.000, 16.025], ["M9", 126.000, 65.610], ["M9", 134.000, 65.610], ["M9", 174.000, 16.025], ["M9", 178.000, 117.925], ["M9", 182.000, 16.025], ["M9", 186.000, 117.925], ["M9", 230.000, 65.610], ["M9", 238.000, 65.610]]
+sources.VSS = [["M9", 30.000, 65.610], ["M9", 38.000, 65.610], ["M9", 74.000, 111.370], ["M9", 74.000, 118.355], ["M9", 78.000, 16.025], ["M9", 78.000, 109.525], ["M9", 82.000, 111.370], ["M9", 82.000, 118.355], ["M9", 86.000, 16.025], ["M9", 86.000, 109.525], ["M9", 126.000, 65.610], ["M9", 134.000, 65.610], ["M9", 174.000, 16.025], ["M9", 174.000, 109.525], ["M9", 178.000, 111.370], ["M9", 178.000, 118.355], ["M9", 182.000, 16.025], ["M9", 182.000, 109.525], ["M9", 186.000, 111.370], ["M9", 186.000, 118.355], ["M9", 230.000, 65.610], ["M9", 238.000, 65.610]]
 
 # ==========================================================================
 # Clock-domain crossings

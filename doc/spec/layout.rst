@@ -48,7 +48,7 @@ copies.
 3. Grid openings
 ================
 
-Four changes are made to the grid after it is built:
+Five changes are made to the grid after it is built:
 
 * Every M5 strap over the Boys table is cut from 0.8 um below its pin edge
   to its north edge. The table lies on its side, so its M4 rails run
@@ -60,6 +60,14 @@ Four changes are made to the grid after it is built:
 * Over the row bus pins, the band's M6 straps stop 4 um short of both die
   edges.
 * A via that lies inside a larger via of the same net is removed.
+* Each grid's M9 straps end at its own domain's edge, so VSS would pass
+  between the region and the band on the M7 straps alone. An M8 VSS strap
+  across the die, between the region's highest M8 strap and the band's
+  lowest (y = 109.64 to 111.44 um), joins the two: the region's VSS M9
+  straps are extended up to it and the band's down to it, each with an M8
+  to M9 via, and every VSS M7 strap that crosses it takes an M7 to M8 via.
+  The extended straps also run under the pads of the top row's VSS bumps,
+  which therefore feed four straps each.
 
 All supplies stay in one piece after the changes. Because the table's
 M5 straps are gone, the rows between the table and the band are cut back

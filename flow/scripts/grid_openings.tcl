@@ -304,6 +304,123 @@ foreach net [$block getNets] {
 }
 puts "grid_openings: $removed doubled vias removed"
 
+# ==========================================================================
+# VSS bridge between the switched region and the band
+# ==========================================================================
+# Each grid's M9 straps end at its own domain's edge, so VSS, which both
+# domains share, passes between the region and the band only on the M7
+# straps. An M8 VSS strap across the die between the region's last M8
+# strap and the band's first joins them: the region's VSS M9 straps (not
+# the south strip's) are extended up to it and the band's down to it, each
+# with an M8 to M9 via,
+# and every VSS M7 strap that crosses it takes an M7 to M8 via. The vias
+# are copies of the grid's own for the same widths.
+proc vss_bridge {} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set m7 [$tech findLayer M7]
+    set m8 [$tech findLayer M8]
+    set m9 [$tech findLayer M9]
+    set vss [$block findNet VSS]
+    set region [$block findRegion ERI]
+    set top 0
+    set bottom [$die yMax]
+    foreach box [$region getBoundaries] {
+        set top [expr {max($top, [$box yMax])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+    }
+    set gap [expr {round(1.0 * $dbu)}]
+
+    # the highest M8 strap of any net below the band edge and the lowest
+    # above it
+    set below 0
+    set above [$die yMax]
+    set m9_low {}
+    set m9_high {}
+    set m7_full {}
+    set via89 ""
+    set via78 ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    if {$net ne $vss} continue
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} continue
+                    set width [expr {[$box xMax] - [$box xMin]}]
+                    set height [expr {[$box yMax] - [$box yMin]}]
+                    if {[$via getBottomLayer] eq $m8 && [$box yMin] > $top} {
+                        set via89 [list $via $width $height]
+                    }
+                    if {[$via getBottomLayer] eq $m7 && [$box yMin] > $top} {
+                        set via78 [list $via $width $height]
+                    }
+                    continue
+                }
+                set layer [$box getTechLayer]
+                if {$layer eq $m8} {
+                    if {[$box yMax] <= $top} {
+                        set below [expr {max($below, [$box yMax])}]
+                    } else {
+                        set above [expr {min($above, [$box yMin])}]
+                    }
+                }
+                if {$net ne $vss} continue
+                if {$layer eq $m9 && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+                    lappend m9_low [list $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                if {$layer eq $m9 && [$box yMin] >= $top} {
+                    lappend m9_high [list $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                if {$layer eq $m7 && [$box yMin] < $top && [$box yMax] > $top} {
+                    lappend m7_full [list $swire [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    if {$via89 eq "" || $via78 eq ""} {
+        error "grid_openings: no M8 to M9 or M7 to M8 VSS via in the band to copy"
+    }
+    lassign $via89 via89 via89_w via89_h
+    lassign $via78 via78 via78_w via78_h
+    set height $via89_h
+    set y0 [expr {$below + $gap}]
+    set y1 [expr {$y0 + $height}]
+    if {$y1 + $gap > $above} {
+        error "grid_openings: no room for the VSS bridge between [expr {$below / double($dbu)}] and [expr {$above / double($dbu)}] um"
+    }
+    set yc [expr {($y0 + $y1) / 2}]
+    set bridge [odb::dbSWire_create $vss ROUTED]
+    odb::dbSBox_create $bridge $m8 [$die xMin] $y0 [$die xMax] $y1 STRIPE
+    set joined 0
+    foreach strap $m9_low {
+        lassign $strap swire x0 sy0 x1 sy1
+        if {$x1 - $x0 != $via89_w} continue
+        odb::dbSBox_create $swire $m9 $x0 $sy1 $x1 $y1 STRIPE
+        odb::dbSBox_create $swire $via89 [expr {($x0 + $x1) / 2}] $yc STRIPE
+        incr joined
+    }
+    foreach strap $m9_high {
+        lassign $strap swire x0 sy0 x1 sy1
+        if {$x1 - $x0 != $via89_w} continue
+        odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $sy0 STRIPE
+        odb::dbSBox_create $swire $via89 [expr {($x0 + $x1) / 2}] $yc STRIPE
+        incr joined
+    }
+    set crossed 0
+    foreach strap $m7_full {
+        lassign $strap swire x0 x1
+        if {$x1 - $x0 != $via78_w} continue
+        odb::dbSBox_create $swire $via78 [expr {($x0 + $x1) / 2}] $yc STRIPE
+        incr crossed
+    }
+    puts "grid_openings: VSS bridge on M8 at [expr {$y0 / double($dbu)}] to [expr {$y1 / double($dbu)}] um, $joined M9 straps and $crossed M7 straps joined"
+}
+vss_bridge
+
 # every supply still in one piece
 foreach net {VDD_ERI VDD_AON VSS} {
     check_power_grid -net $net

@@ -26,13 +26,12 @@ set_voltage_domain -name ERI -region ERI -power VDD_ERI -ground VSS -secondary_p
 # Standard cell grids
 # ==========================================================================
 # The always-on domain's M8 straps carry the band's current east-west, from
-# its bumps to the row bus clusters at the band ends, so they cover M8 as
-# fully as its rules allow: straps under 0.5 um wide need only 0.04 um of
-# spacing, and 0.49 um at 1.06 um pitch gives each net 46% of the band's
-# height, against 32% for 1.8 um straps at the 1.0 um spacing of wide metal.
+# its bumps to the row bus clusters at the band ends, so they are wider and
+# closer there: 1.8 um (below the 1.805 um at which M8 needs two cuts a via)
+# at the 1.0 um spacing that the deck asks of long M8 wires.
 foreach {grid domain upper_offset m8_width m8_spacing m8_pitch} {
-    aon_grid CORE 2.0 0.49 0.04 1.06
-    eri_grid ERI  6.0 1.6  1.0  8.0
+    aon_grid CORE 2.0 1.8 1.0 5.6
+    eri_grid ERI  6.0 1.6 1.0 8.0
 } {
     define_pdn_grid -name $grid -voltage_domains $domain
     add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
