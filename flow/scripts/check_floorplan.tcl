@@ -58,8 +58,42 @@ proc within {inner outer} {
     return [expr {$ix0 >= $ox0 && $ix1 <= $ox1 && $iy0 >= $oy0 && $iy1 <= $oy1}]
 }
 
+# buffers, the hold delay cells and the inverters that repair puts on a
+# path, all with input A and output Y
 proc is_buffer {cell} {
-    return [string match BUF* [[$cell getMaster] getName]]
+    set name [[$cell getMaster] getName]
+    return [expr {[string match BUF* $name] || [string match HB* $name] || [string match INV* $name]}]
+}
+
+proc is_inverter {cell} {
+    return [string match INV* [[$cell getMaster] getName]]
+}
+
+# number of inverters between a pin and the port behind it
+proc source_inversions {pin} {
+    set count 0
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![is_buffer $cell]} break
+        incr count [is_inverter $cell]
+        set net [[$cell findITerm A] getNet]
+    }
+    return $count
+}
+
+# fill, decap and tap cells of the final database carry no logic and
+# belong to no group
+proc physical_only {cell} {
+    set master [$cell getMaster]
+    return [expr {[$cell isPhysicalOnly]
+                  || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
+                  || [string match DECAP* [$master getName]]
+                  || [string match FILLER* [$master getName]]
+                  || [string match TAPCELL* [$master getName]]}]
 }
 
 proc is_flop {cell} {
@@ -436,7 +470,7 @@ check "switched region" {
     set outside_count 0
     foreach cell [$block getInsts] {
         set master [$cell getMaster]
-        if {[$cell isPhysicalOnly] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[physical_only $cell]} continue
         set name [$cell getName]
         if {![$cell isPlaced]} {
             lappend wrong "$name unplaced"
@@ -557,6 +591,8 @@ foreach {indexes clock domain} $scan_plan {
                 }
                 if {[source_port [$cell findITerm SE]] ne "scan_en"} {
                     lappend wrong "$name SE not on scan_en"
+                } elseif {[source_inversions [$cell findITerm SE]] % 2} {
+                    lappend wrong "$name SE on scan_en inverted"
                 }
                 set cell_domain [expr {[is_switched $cell] && [string match u_eri.* $name] ? "switched" : "always_on"}]
                 if {$cell_domain ne $domain} {
