@@ -36,7 +36,8 @@ Quartet source      sends the quartets of one group at a time, holds a beat
                     until it is taken, inserts random gaps, can stop after any
                     beat of a quartet
 Result sink         random ``iout_ready``, scoreboard in stream order,
-                    ``iout_last`` and hold checks
+                    ``iout_last`` and hold checks; beats taken while
+                    ``core_rst_n`` is low are not results
 APB master          APB3 accesses with access-time checks, expected errors
 Power sequencer     ``pwr_req`` and ``pwr_ack`` handshake, ``PWR_STATUS`` polling
 Row bus checker     random words, or inverted words every cycle, compared two
@@ -340,15 +341,23 @@ Script             Checks
                    measures the length.
 =================  ============================================================
 
-``power_off`` fails on the placed database of the current flow. The
-floorplan step's netlist restructuring removed the always-on inverter that
-fed the hold path of the APB address register, so the always-on gate
-``u_aon._4364_`` now reads ``u_eri._056793_``, a cell of the switched domain.
-With VDD_ERI off the register ``u_aon.u_apb.xaddr[6]`` turns unknown. The
-same script passes on the synthesized database, whose 174 nets leave the
-switched domain through clamps alone. A repair buffer of the placement
-(``load_slew7844``) is also left outside the switched group while a switched
-flip-flop drives it, which changes no value in simulation.
+All four scripts passed on the final database of route-06 (``make netlist``
+with ``NETLIST_DB`` set to ``6_final.odb``): 12 quartets, 14,374 row bus
+words and 11,478 samples of known control outputs in ``known``; 1,743
+samples of known and clamped outputs and 1,186 always-on flip-flops known in
+``power_off``; all 11 macros and the injected fault in ``bist``; all eleven
+chains (10,325 flip-flops) in ``scan``. ``power_off`` first found review
+finding I5: the floorplan step's netlist restructuring had let an always-on
+gate read a switched cell with no clamp, so that an always-on register
+turned unknown with VDD_ERI off. The nets that join both domains are now
+held against repair, and ``make check-place`` fails on any always-on load of
+a switched net other than a clamp.
+
+``make check-final`` reads the final database with its extracted
+parasitics and prints the utilization, the SLVT share (at most 35%) and the
+insertion delay and spread of each clock at both corners. Given a missing
+parasitics file (``FINAL_SPEF=/tmp/none.spef``) it printed ``FAIL inputs``
+and exited with 1.
 
 8. Not covered
 ==============

@@ -28,4 +28,16 @@ route-02     detailed route    +19.3            0         not read   27 edges   
 route-03     final, GDS        +48.5            0         +6.2       25 edges    0           9,161 um2, 56%
 route-04     final, GDS        +28.2            0         +10.2      40 edges    0           9,281 um2, 57%
 route-05     final, GDS        +40.7            0         +10.3      40 edges    0           9,302 um2, 57%
+route-06     final, GDS        +31.3            0         +9.1       29 edges    0           9,197 um2, 56.6%
+route-07     final, GDS        not read         not read  not read   not read    0           three grids, drop only
+route-08     final, GDS        +42.8            0         +9.6       18 edges    0           9,232 um2, 56.7%
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================
+
+Whole sign-off runs have records of their own:
+
+===========  =========  ==================================================
+Run          Layout     Verdict
+===========  =========  ==================================================
+signoff-01   route-06   SIGNOFF FAIL: 26 passed; gatesim, ir, record failed
+signoff-02   route-08   SIGNOFF PASS: 28 passed, 6 not applicable
+===========  =========  ==================================================
