@@ -27,7 +27,7 @@ project's own checks in that run, the placement and supply checks, the four
 netlist simulations and `check-final` passed; the floorplan check failed on
 the final database because its script did not follow the repair's inverters
 and hold cells and counted fill cells. The script was corrected after the
-run (commit after `16f3654`, see `runs/signoff-02.rst`) and passes 21 of 21
+run (commit `29315c3`, see `runs/signoff-02.rst`) and passes 21 of 21
 on the route-08 database; `make signoff` has not yet been run whole again
 with that script.
 
@@ -91,7 +91,7 @@ The test command is
 which runs `make ci`: the model's accuracy check, the unit tests, the
 sign-off checks `lock,design,bench,coverage,mutants`, the layout flow through
 placement with its checks, equivalence and the early sign-off checks. It
-took @CITIME@ on a clean checkout. Results go to `build/`, which may be a
+took 14 minutes on a clean checkout of commit `9c9a553` with an empty HOME. Results go to `build/`, which may be a
 link to a scratch folder.
 
 The whole sign-off is
