@@ -11,10 +11,11 @@ eri_engine top-level testbench
 
 The testbench ``eri_tb`` (``tb/eri_tb.sv``, with the row bus driver and
 checker ``tb/eri_tb_rowbus.sv``) holds one instance of ``eri_engine``, named
-``dut``, with its default parameters. It drives and observes the ports of the
-port interface specification alone and never looks inside the design. It
-uses no DPI and writes no file. Each run is selected by a plusarg and reads
-its vectors from ``tests/cases/`` with ``$readmemh``.
+``dut``. It takes the default parameters, one contraction lane, unless the
+lane count is set on the command line (section 2). It drives and observes
+the ports of the port interface specification alone and never looks inside
+the design. It uses no DPI and writes no file. Each run is selected by a
+plusarg and reads its vectors from ``tests/cases/`` with ``$readmemh``.
 
 The vectors are written by ``model/gen_cases.py`` from the bit-exact
 reference model (``model/eri.py``) and are committed with it. The generator
@@ -42,6 +43,9 @@ APB master          APB3 accesses with access-time checks, expected errors
 Power sequencer     ``pwr_req`` and ``pwr_ack`` handshake, ``PWR_STATUS`` polling
 Row bus checker     random words, or inverted words every cycle, compared two
                     ``row_clk`` cycles later on every cycle of every run
+Schedule check      the CONFIG lane field and the S1 start of every (pp|pp)
+                    quartet of the workload against the stage lengths
+                    (section 5)
 Monitors            unknown values, clamps, ``pwr_ack`` rules, ports during
                     resets
 Watchdog            ends a run that takes about three times its usual
@@ -74,6 +78,12 @@ The simulator named in ``tools/README.rst`` reads the same file list with
 ``tb/eri_tb.f`` lists the kit's cell models by ``$FLOW_HOME``, the macro
 models of ``sim/macros/``, the RTL and the two testbench files. The vectors
 are rebuilt with ``python3 -m model.gen_cases``.
+
+The lane count is set by defining ``ERI_LANES`` (1 to 3), for example
+``+define+ERI_LANES=3``, which both simulators take. The instance then gets
+``CONTRACTION_LANES`` = ``ERI_LANES``. Without the define it gets no
+parameter, because the netlists and the sign-off mutants that the same
+testbench runs have none.
 
 3. Checks in every run
 ======================
@@ -119,9 +129,11 @@ testbench in ``design.json``.
 Run                    Sequence and checks                                          Covers
 =====================  ===========================================================  ===================
 ``+test=workload``     Power-up, table load, 13 back-to-back (pp|pp) quartets with  Req. 1, Req. 4,
-                       the sink always ready. The cycles from the acceptance of     R8, R9, goal
+                       the sink always ready. The cycles from the acceptance of     R8, R9, I4, goal
                        quartet 4 to that of quartet 12, divided by 8, give
                        ``FIGURE pppp_cycles``, and CONFIG gives ``FIGURE lanes``.
+                       The CONFIG lane field and the S1 start of every (pp|pp)
+                       quartet must match section 5.
                        Then 3 back-to-back (dd|dd) quartets with the row bus
                        inputs inverting every cycle. ``FIGURE peak_start_ns`` is
                        the first result beat of the first (dd|dd) quartet and
@@ -198,7 +210,7 @@ Run                    Sequence and checks                                      
                        ``qin_ready`` stays low. The whole table (2,048 words) is
                        then reloaded and the waiting quartets match. Last, a
                        BIST of the table alone is stopped by ``core_rst_n`` in
-                       its second element, aimed at row 64 (section 5).
+                       its second element, aimed at row 64 (section 6).
                        BIST_STATUS, STATUS and ECC_STATUS must read zero after
                        the reset. TABLE_VALID is then set without a reload, and
                        two (ss|ss) quartets at grid points 0 and 1 must match
@@ -214,7 +226,82 @@ findings R2 (scan chain through the clamp enable), R10 (row bus tracks) and
 R11 (column height) concern scan and layout, and their checks are outside
 this testbench.
 
-5. Decisions
+5. Lane count and quartet schedule
+==================================
+
+The workload run reads CONFIG and requires its lane field to equal the
+number of contraction lanes that ``CONTRACTION_LANES`` builds: one for 1,
+and two for 2 and for 3, because the contraction builds at most two lanes
+(contraction specification, section 2.4).
+
+The run then predicts the S1 start of every quartet of the (pp|pp) stream
+from the stage lengths of the specification and the start rules of the
+sequencer, counted from the S1 start of the first quartet. The source always
+offers the next quartet, so quartet i+1 is taken a fixed number of cycles
+after S1 of quartet i starts and pair setup releases its descriptor. The
+cycle in which the first beat of quartet i+1 is taken therefore shows that
+start. The prediction takes the figures below.
+
+==========================================  ============================  ====================
+Figure                                      Cycles                        Source
+==========================================  ============================  ====================
+Pair setup of (pp|pp), start to done        345                           pair setup,
+                                                                          section 5.4
+Boys at L = 4, start to done                126 (T < 40), 118 (T >= 40)   Boys unit,
+                                                                          section 3.1
+Hermite R build at L = 4, start to done     53                            Hermite R unit,
+                                                                          section 4.4
+Contraction of (pp|pp), start to done       650 at one lane, 431 at two   contraction,
+                                                                          section 2.6
+Stage start after the done that allows it   2                             datapath control,
+                                                                          section 2.1
+Hermite R start after the Boys done         1                             datapath control,
+                                                                          section 2.1
+==========================================  ============================  ====================
+
+S1 also needs the E set of the quartet two ahead, which is released when
+that quartet's S3 is done. Quartet 2 is the first to wait for a set, so its
+S1 starts 345 + 2 + 126 + 1 + 53 + 2 + S3 + 2 cycles after that of quartet
+0, which is 1,181 cycles at one lane and 962 at two. The whole R build of
+quartet 0 lies in that figure. At one lane the contraction is then the
+longest stage, and every later quartet starts S3 + 2 = 652 cycles after the
+one before it. At two lanes the two E sets are the bound, and every quartet
+starts 962 cycles after the one two ahead of it, 433 and 529 cycles apart in
+turn. This is the sustained interval of section 4 of the specification, the
+larger of the longest stage and half the sum of the stages, with the start
+cycles added. Because the contraction time differs between one lane and two,
+the check also ties the CONFIG field to the lanes that are actually built.
+
+The testbench computes T of each quartet from its exponents and centres to
+choose the Boys figure, and fails where T lies within 0.1% of 40, because
+the path is then open. The 13 (pp|pp) quartets of the workload vectors all
+take the Taylor path. The run at two lanes confirms this, because there the
+Boys time of every quartet enters the figure.
+
+The workload run passed at every lane count in Verilator and in the
+simulator, with the figures below (``verilator --binary --timing -Wno-fatal
+--top-module eri_tb -f tb/eri_tb.f +define+ERI_LANES=N``, run with
+``+test=workload +period_ns=1.25``). The other seven runs also passed at
+every lane count in both simulators.
+
+=============  ============  ===================  ===============================
+``ERI_LANES``  CONFIG lanes  ``pppp_cycles``      S1 of quartet 2 after quartet 0
+=============  ============  ===================  ===============================
+not defined    1             652                  1,181
+1              1             652                  1,181
+2              2             481                  962
+3              2             481                  962
+=============  ============  ===================  ===============================
+
+Both checks were seen to fail. With the RTL of commit ``ef0602d`` and
+``ERI_LANES`` = 3 the run stops with ``CONFIG reports 3 lanes, but
+CONTRACTION_LANES = 3 builds 2``. With the mutant ``hermite_r.v:284`` of
+section 7 written into a copy of the RTL it stops with ``S1 of (pp|pp)
+quartet 2 of the stream started 1185 core_clk cycles after the first, the
+stage lengths give 1181 with 1 lanes built``. Both simulators gave the same
+messages at the same simulated times.
+
+6. Decisions
 ============
 
 The port interface gives the second ``row_clk`` edge after ``row_rst_n``
@@ -240,7 +327,8 @@ the 2,048 x 10 + 4 cycle test, and the quartets read rows 0 and 1 and rows of
 The generator models that table (``interrupted_bist_table``).
 
 The run lengths at one contraction lane are listed below as simulated time.
-All eight runs together take about 5 s of processor time in Verilator.
+All eight runs together took 7.6 s in Verilator in the sign-off run of
+section 7.
 
 ==============  ==============
 Run             Simulated time
@@ -255,14 +343,23 @@ secded          21 us
 bist            170 us
 ==============  ==============
 
-6. Mutants
+7. Mutants
 ==========
 
 Six mutants of the sign-off draw survived the eight runs as they were
-first written. Two are now caught, and four change nothing that the port
+first written. Three are now caught, and three change nothing that the port
 interface specifies, as the table below gives. Sign-off's own proof has
-since shown the first of those four to be equivalent, and the mutant check
-now counts 29 of 30 general mutants and 18 of 20 control mutants caught.
+since shown the first of those three to be equivalent.
+
+With the schedule check of section 5, on the RTL whose CONFIG reports the
+lanes built (review I4), the mutant check counts 29 of 30 general mutants
+(96.7%, three more proved equivalent) and 19 of 20 control mutants (95%)
+caught (``signoff run signoff/eri_engine.toml --only
+bench,coverage,mutants -j 4``). The survivors of that run are
+``fp32_seed.v:43`` in the general draw and ``core_regs.v:199`` in the
+control draw, and the workload run catches ``hermite_r.v:284``. The same
+run passed the bench check with all eight runs and gave 99.5% of lines and
+99.1% of branches covered.
 
 =====================  ==========================================================  =================
 Mutant                 Change and effect                                           Outcome
@@ -286,18 +383,20 @@ Mutant                 Change and effect                                        
                        write. It is used only in the cycle after a write, and
                        TABLE_ADDR never changes in the cycle before one, because
                        forwarded accesses are at least two cycles apart.
-``hermite_r.v:284``    ``~miss0`` of the second operands stuck at 0. A group       timing only
-                       reads a row that it already holds. The results are
+``hermite_r.v:284``    ``~miss0`` of the second operands stuck at 0. A group       caught by
+                       reads a row that it already holds. The results are          ``workload``
                        unchanged and the R build takes four cycles more from
-                       L = 3.
+                       L = 3, so S1 of quartet 2 of the (pp|pp) stream starts
+                       1,185 cycles after quartet 0 instead of 1,181.
 =====================  ==========================================================  =================
 
-The build times of the Hermite R unit are part of its own specification,
-and its unit test fails on the last mutant. The port interface fixes no
-latency of a quartet and the workload figure is a bound, so the testbench
-does not check that count.
+The port interface fixes no latency of a quartet, and the workload figure is
+only a bound. The schedule check of section 5 holds the design to the stage
+lengths of the specification instead, which the unit tests measure, so a
+change of timing alone fails the workload run. The Hermite R unit test also
+fails on the last mutant.
 
-7. Netlist checks
+8. Netlist checks
 =================
 
 Four scripts run the placed netlist in the simulator, in four-state logic
@@ -359,7 +458,7 @@ insertion delay and spread of each clock at both corners. Given a missing
 parasitics file (``FINAL_SPEF=/tmp/none.spef``) it printed ``FAIL inputs``
 and exited with 1.
 
-8. Not covered
+9. Not covered
 ==============
 
 The testbench leaves the cases below to other checks or open. A fall of
