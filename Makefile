@@ -28,15 +28,8 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 # ==========================================================================
 # Layout to global placement
 # ==========================================================================
-# Memory abstracts with their pin edge opened, for the whole layout
-OPEN_LEFS   = $(foreach name,fakeram7_2048x39 fakeregfile_128x64,$(FLOW_WORK)/kit/$(name).lef)
-
-place: $(NETLIST) $(OPEN_LEFS)
+place: $(NETLIST)
 	$(FLOW_CMD) place
-
-$(FLOW_WORK)/kit/%.lef: flow/scripts/macro_lef.tcl
-	mkdir -p $(dir $@)
-	tclsh flow/scripts/macro_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/$*.lef $@
 
 # ==========================================================================
 # Placement checks
@@ -153,7 +146,7 @@ handoff: | $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/eri_engine.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/eri_engine.v
 
-$(FLOW_RESULTS)/3_place.odb: | $(NETLIST) $(OPEN_LEFS)
+$(FLOW_RESULTS)/3_place.odb: | $(NETLIST)
 	$(FLOW_CMD) place
 
 $(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_place.odb

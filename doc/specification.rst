@@ -222,11 +222,14 @@ their master and places them from the data flow, west to east.
 ===================  ===========================  ========================================
 Macro                Place (lower left, um)       Reason
 ===================  ===========================  ========================================
-Boys table, R90      x = 47.90, y = 88.83         under the band, pins south toward the
-                                                  Boys logic strip
+Boys table, R90      x = 47.89, y = 88.83         under the band, pins south toward the
+                                                  Boys logic strip, pin centres on M5
+                                                  tracks
 E buffers 0 to 3     x = 10 + 19.72 k, y = 34.85  one row, 3 um pin channels, pins east
-R banks 0 and 1      x = 112.00, 121.88, MY       pins east, toward the crossbar
-R banks 2 and 3      x = 145.75, 155.57, R0       pins west, toward the crossbar
+R banks 0 and 1      x = 110.48, 121.88, MY       pins east, 3 um pin channel between
+                                                  the two, bank 1 toward the crossbar
+R banks 2 and 3      x = 147.20, 158.60, R0       pins west, bank 2 toward the crossbar,
+                                                  3 um pin channel between the two
 Output buffer 0, 1   x = 223.0, 242.7, y = 7.30   east end above the integral pins,
                                                   pins west toward the lane
 ===================  ===========================  ========================================

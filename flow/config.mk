@@ -21,11 +21,7 @@ export ASAP7_USE_VT    = RVT LVT SLVT
 MACRO_NAMES            = fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64 fakeram_256x128
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
-# The Boys table and the R banks take the run-time copies of their
-# abstracts that the top Makefile writes, with the pin edge opened for vias.
-OPEN_MACROS            = fakeram7_2048x39 fakeregfile_128x64
-export ADDITIONAL_LEFS = $(foreach name,$(filter-out $(OPEN_MACROS),$(MACRO_NAMES)),$(PLATFORM_DIR)/lef/$(name).lef) \
-                         $(foreach name,$(OPEN_MACROS),$(WORK_HOME)/kit/$(name).lef)
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 
 # The macros have one view, so both corners read it; without it every path
 # into a macro would go untimed.
@@ -78,6 +74,11 @@ export HOLD_SLACK_MARGIN      = 10
 # ==========================================================================
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# The Boys table pins are reached by escape wires, drawn after detailed
+# routing; until then each pin stands in as a port (boys_access.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/scripts/escape_open.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/escape_close.tcl
 
 # Repair on the global routes adds buffers, which take the supply of the
 # rows they stand in before the routes are saved.

@@ -70,8 +70,7 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ==========================================================================
-# Macros, by the project's own simulation models; the Boys table and the
-# R banks use the run-time abstracts with their pin edge opened
+# Macros, by the project's own simulation models on the kit's abstracts
 # ==========================================================================
 [[macro]]
 name  = "fakeram_256x64"
@@ -79,12 +78,10 @@ model = ["sim/macros/fakeram_256x64.v"]
 
 [[macro]]
 name  = "fakeram7_2048x39"
-lef   = "build/flow/kit/fakeram7_2048x39.lef"
 model = ["sim/macros/fakeram7_2048x39.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-lef   = "build/flow/kit/fakeregfile_128x64.lef"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]

@@ -33,17 +33,36 @@ Hold is repaired to a margin of 10 ps at the fast corner, which also covers
 the hold time of the memories' inputs. Every input port gets a buffer of
 its own, and every output port that is driven from logic gets one too.
 
-2. Memory abstracts
-===================
+2. Memory pins
+==============
 
-The kit's memory abstracts reach their M4 supply rails to within 0.024 um
-of the signal pins, which leaves no room for a via on a pin. The Boys table
-lies on its side, so every one of its pins is reached by a via from M5, and
-the R banks face 1.5 um channels where the router lands vias on pins too.
-The layout therefore reads run-time copies of these two abstracts, in which
-the rails start 0.3 um and the M4 obstruction 0.1 um from the pin edge.
-Pins, size and all other layers are the kit's. Sign-off must read the same
-copies.
+The layout is built and signed off on the kit's memory abstracts as they
+are. Their M4 supply rails start 0.024 um beyond the signal pins, and the
+M4 obstruction of the Boys table, the E buffers and the output buffer
+covers the whole macro, so a pin is reached legally only by an M4 wire that
+leaves it straight out of the pin edge. The E buffers, the R banks and the
+output buffer stand upright, with that edge facing a pin channel of at least
+3 um, and the router leaves every pin along M4 there.
+
+The Boys table lies on its side, so its M4 pins sit on its south edge,
+across the M4 direction, and M4 is a right-way, on-grid layer in this kit. A
+library via on a pin would put its M4 pad into the obstruction, and the
+router finds no access point (92 pins without one, run route-09). Each pin
+is therefore reached by an escape via (``VIA45_PIN``, drawn by
+``flow/scripts/boys_access.tcl``): the library's VIA45 turned a quarter, so
+that its 0.024 um wide M4 pad lies in line with the pin, covers it and runs
+0.022 um out of the table edge. The cut and the M5 pad lie over the pin and
+the edge, where the abstract has no obstruction, and the router's M5 wire
+joins the pad from the south. The table is moved 10 nm west of its snapped
+place so that every pin centre lies on an M5 track.
+
+The router does not route to a pin whose access it cannot compute, so
+each table pin is taken off its net before global routing and stands in
+as a port on the via's M5 pad, with the via's M4 and V4 shapes held as
+obstructions. After detailed routing the pins are joined again, the
+stand-ins and obstructions are removed and the 92 vias are drawn into their
+nets. The table's 434 M4 rails take their stacked vias at least 1 um from
+the pin edge, on the kit's rails (section 3).
 
 3. Grid openings
 ================
@@ -53,7 +72,7 @@ Five changes are made to the grid after it is built:
 * Every M5 strap over the Boys table is cut from 0.8 um below its pin edge
   to its north edge. The table lies on its side, so its M4 rails run
   parallel to the M5 straps, which would join only the few rails they
-  happen to cover, and the pins need every M5 track.
+  happen to cover, and the escape vias need every M5 track.
 * Each of the table's 434 M4 rails instead takes a stacked via (two V4
   cuts, an M5 pad on a track inside the rail, two V5 cuts) to every M6
   strap of its net that crosses it: 1,736 stacks, and no rail without one.

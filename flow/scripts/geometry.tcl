@@ -31,8 +31,8 @@ set geo(ebuf_x0)      10.0
 set geo(ebuf_gap)     3.0
 set geo(rbank_w)      8.360
 set geo(rbank_h)      33.600
-set geo(rbank_x0)     112.0
-set geo(rbank_gap)    1.5
+set geo(rbank_x0)     110.5
+set geo(rbank_gap)    3.0
 set geo(xbar_gap)     14.0
 set geo(obuf_w)       16.720
 set geo(obuf_h)       84.000

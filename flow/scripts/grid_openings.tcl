@@ -55,13 +55,14 @@ proc open_window {layer_name x0 y0 x1 y1} {
 # ==========================================================================
 # Boys table pin edge and M5 straps
 # ==========================================================================
-# The table lies on its side with its M4 pins on the south edge, which the
-# router reaches only by a via from M5 straight above each pin, and with
-# its M4 rails running north-south, parallel to the M5 straps, which meet
-# only the few rails they happen to lie on. Every M5 strap over the table
-# is therefore cut from 0.8 um below the pin edge (clear of the first row's
-# rail vias) to the table's north edge: the pins get every M5 track, and
-# the rails take stacked vias to the M6 straps instead (below). The parts
+# The table lies on its side with its M4 pins on the south edge, each
+# reached by an escape via whose M5 pad lies over the edge
+# (boys_access.tcl), and with its M4 rails running north-south, parallel to
+# the M5 straps, which meet only the few rails they happen to lie on. Every
+# M5 strap over the table is therefore cut from 0.8 um below the pin edge
+# (clear of the first row's rail vias) to the table's north edge: the
+# escape vias get every M5 track, and the rails take stacked vias to the M6
+# straps instead (below). The parts
 # south and north of the table stay joined to the rows there and to the M6
 # straps.
 set boys {}

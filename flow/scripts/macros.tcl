@@ -34,13 +34,23 @@ set boys_x [expr {($geo(die_w) - $geo(boys_w)) / 2.0}]
 set boys_y [expr {$geo(die_h) - $geo(band_h) - $geo(halo) - $geo(boys_h)}]
 place_at [lindex $boys 0] $boys_x $boys_y R90
 
+# Every pin centre on an M5 track, for the escape vias (boys_access.tcl)
+set block [ord::get_db_block]
+set table_inst [$block findInst [lindex $boys 0]]
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$grid getGridPatternX 0] origin count pitch
+set pin [[$table_inst findITerm clk] getBBox]
+set shift [expr {(([$pin xMin] + [$pin xMax]) / 2 - $origin) % $pitch}]
+lassign [$table_inst getLocation] table_x table_y
+$table_inst setPlacementStatus PLACED
+$table_inst setLocation [expr {$table_x - $shift}] $table_y
+
 # The rows between the table and the band hold no cells: the M5 straps
 # over the table are cut away for its pins and rails (grid_openings.tcl),
 # so cells there would draw their current along the M2 rails from beyond
 # the table's ends. Those rows keep only their parts beyond the table.
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set table [[$block findInst [lindex $boys 0]] getBBox]
+set table [$table_inst getBBox]
 set band  [expr {round(($geo(die_h) - $geo(band_h)) * $dbu)}]
 set split 0
 foreach row [$block getRows] {
@@ -83,9 +93,10 @@ foreach name [macros_of fakeram_256x64] {
 # ==========================================================================
 # R banks
 # ==========================================================================
-# The crossbar sits between the two pairs, and every bank faces it: banks 0
-# and 1 (half 0) are mirrored to put their pins east, banks 2 and 3 keep
-# theirs west.
+# The crossbar sits between the two pairs: banks 0 and 1 (half 0) are
+# mirrored to put their pins east, banks 2 and 3 keep theirs west. Banks 0
+# and 3 face a 3 um pin channel, as wide as the E buffers', where the
+# router leaves every pin along M4.
 set rbank_y [expr {$ebuf_y + ($geo(ebuf_h) - $geo(rbank_h)) / 2.0}]
 set x $geo(rbank_x0)
 set index 0
