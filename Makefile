@@ -18,18 +18,47 @@ include tools/flow.mk
 .PHONY: synth place
 
 # ==========================================================================
+# Content stamps
+# ==========================================================================
+# A stage runs again when the content of its inputs changes, whatever their
+# dates: each stamp holds the digests of one stage's inputs, and is
+# rewritten only when they differ from the last run's.
+STAMP_DIR      = $(BUILD_DIR)/stamps
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/eri_engine/base
+FLOW_SETTINGS  = flow/config.mk tools/flow.mk $(SDC) flow/eri_engine.upf \
+                 flow/scripts/domains.tcl flow/scripts/geometry.tcl
+STAGE_synth    = $(RTL) $(SDC) tools/synth.tcl tools/flow.mk
+STAGE_place    = $(NETLIST) $(FLOW_SETTINGS) \
+                 $(addprefix flow/scripts/,protect.tcl macros.tcl pins.tcl regions.tcl scan_swap.tcl \
+                   pdn.tcl grid_openings.tcl stitch.tcl scan_stitch.tcl sort_domains.tcl)
+STAGE_cts      = $(FLOW_SETTINGS) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl
+STAGE_route    = $(FLOW_SETTINGS) $(addprefix flow/scripts/,route_supplies.tcl boys_access.tcl \
+                   escape_open.tcl escape_close.tcl)
+STAGE_final    = $(FLOW_SETTINGS) flow/scripts/final.tcl
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(STAGE_$*) && echo "LANES=$(LANES)"; } > $@.new || { rm -f $@.new; \
+	  echo "stamp $*: an input is missing"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $*: inputs changed"; fi
+
+$(STAMP_DIR)/place.sha: $(NETLIST)
+
+# ==========================================================================
 # Synthesis
 # ==========================================================================
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SDC) tools/synth.tcl
+$(NETLIST): $(STAMP_DIR)/synth.sha
 	$(SYNTH_CMD) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR).log 2>&1 || (tail -30 $(SYNTH_DIR).log; exit 1)
 
 # ==========================================================================
 # Layout to global placement
 # ==========================================================================
-place: $(NETLIST)
-	$(FLOW_CMD) place
+place: $(FLOW_RESULTS)/3_place.odb
 
 # ==========================================================================
 # Placement checks
@@ -93,7 +122,6 @@ ci: model-check unit signoff-ci place check-place check-floorplan equiv early
 # ==========================================================================
 # Placed design: floorplan check, picture and early sign-off
 # ==========================================================================
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/eri_engine/base
 PLACED_DEF   = $(FLOW_RESULTS)/3_place.odb.def
 PICTURE      = doc/images/placement.png
 EARLY_DIR    = $(BUILD_DIR)/signoff/early
@@ -126,37 +154,33 @@ early: $(PLACED_DEF)
 # ==========================================================================
 # Clock trees, routing and the final layout
 # ==========================================================================
-# Each stage starts again from the database that the stage before saved,
-# and that database is built first only where it is missing.
+# Each stage starts from the database that the stage before saved, and runs
+# again when that database or the content of its own inputs changes.
 FINAL_DIR    = $(BUILD_DIR)/final
 
 .PHONY: cts route final handoff
-cts: | $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+handoff: $(FINAL_DIR)/eri_engine.def
+
+$(FLOW_RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha
+	$(FLOW_CMD) place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(FLOW_CMD) do-cts
 
-route: | $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMP_DIR)/route.sha
 	$(FLOW_CMD) do-route
 
-final: | $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMP_DIR)/final.sha
 	$(FLOW_CMD) do-final do-gds
 
-handoff: | $(FLOW_RESULTS)/6_final.gds
+$(FINAL_DIR)/eri_engine.def: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/eri_engine.def
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/eri_engine.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/eri_engine.v
-
-$(FLOW_RESULTS)/3_place.odb: | $(NETLIST)
-	$(FLOW_CMD) place
-
-$(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_place.odb
-	$(FLOW_CMD) do-cts
-
-$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/4_cts.odb
-	$(FLOW_CMD) do-route
-
-$(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_CMD) do-final do-gds
 
 # ==========================================================================
 # Netlist simulations
