@@ -30,7 +30,7 @@ FLOW_SETTINGS  = flow/config.mk tools/flow.mk $(SDC) flow/eri_engine.upf \
 STAGE_synth    = $(RTL) $(SDC) tools/synth.tcl tools/flow.mk
 STAGE_place    = $(NETLIST) $(FLOW_SETTINGS) \
                  $(addprefix flow/scripts/,protect.tcl macros.tcl pins.tcl regions.tcl scan_swap.tcl \
-                   pdn.tcl grid_openings.tcl stitch.tcl scan_stitch.tcl sort_domains.tcl)
+                   pdn.tcl grid_openings.tcl stitch.tcl scan_stitch.tcl spares.tcl sort_domains.tcl)
 STAGE_cts      = $(FLOW_SETTINGS) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl
 STAGE_route    = $(FLOW_SETTINGS) $(addprefix flow/scripts/,route_supplies.tcl boys_access.tcl \
                    escape_open.tcl escape_close.tcl)
@@ -242,10 +242,14 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff check-final
+.PHONY: signoff check-final check-spares
 # Utilization, SLVT share and clock insertion delay of the routed block
 check-final:
 	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final
+
+# Spare cells: present, tied, on their domain's supply and outside the chains
+check-spares:
+	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
 
 # Every part runs whatever the others give; the target fails if any part
 # fails. SIGNOFF OPEN (every miss on the pending list) exits 0.
@@ -256,4 +260,5 @@ signoff: handoff
 	$(MAKE) check-floorplan PLACED_DB=$(FINAL_ODB) || failed="$$failed check-floorplan"; \
 	$(MAKE) netlist NETLIST_DB=$(FINAL_ODB) || failed="$$failed netlist"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
+	$(MAKE) check-spares || failed="$$failed check-spares"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }

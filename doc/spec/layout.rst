@@ -100,3 +100,69 @@ The highest row left in the switched region, at y = 110.70 um, carries no
 cells. OpenROAD's placement check counts that row as outside the region
 once the rows at the region's top edge are cut, so the row is blocked
 between its tap cells before the clock trees are built.
+
+5. Spare cells
+==============
+
+The block carries 28 clusters of spare cells for metal-only changes after
+tape-out. Each cluster holds the ten RVT cells below in one row, fixed in
+place, and every input sits on one of the cluster's two tie nets. The
+clusters are added after global placement, once the scan chains are
+stitched (``flow/scripts/spares.tcl``), so no spare flip-flop is ever
+swapped or stitched into a chain.
+
+The cells of one cluster are listed below.
+
+=======  ========================  =====  ===============================
+Cell     Master                    Sites  Inputs
+=======  ========================  =====  ===============================
+tie_lo   TIELOx1_ASAP7_75t_R       3      (drives the low net)
+inv      INVx2_ASAP7_75t_R         4      low
+buf      BUFx2_ASAP7_75t_R         5      low
+nand2    NAND2x1_ASAP7_75t_R       6      low
+nor2     NOR2x1_ASAP7_75t_R        6      low
+ao22     AO22x1_ASAP7_75t_R        9      low
+oa22     OA22x2_ASAP7_75t_R        10     low
+xor2     XOR2x2_ASAP7_75t_R        11     low
+flop     DFFASRHQNx1_ASAP7_75t_R   26     CLK, D and RESETN low, SETN high
+tie_hi   TIEHIx1_ASAP7_75t_R       3      (drives the high net)
+=======  ========================  =====  ===============================
+
+A cluster is 83 sites (4.48 um) wide and covers 1.21 um2. The AO22 and the
+inverter together make a 2:1 multiplexer. The flip-flop has an asynchronous
+set and reset. While it is spare its reset is held active, so QN is high
+without a clock and the netlist simulations never see it unknown. With both
+pins tied high it behaves as the block's DFFHQN registers, and with RESETN
+on a reset net it serves as a reset register. Its clock pin on the tie net
+keeps it out of the clock trees. The gates and tie cells are dont_touch and
+the tie nets are held, so that repair neither removes, resizes nor splits
+them. The flip-flops are not dont_touch, because the tree builder stops on
+a dont_touch flip-flop.
+
+The clusters lie on a regular grid in each area, on the supply of that
+area's domain, as listed below. Each cluster takes the free stretch of row
+nearest its grid point that lies at least 3 um from every macro, which
+keeps it out of the pin channels, and never the placement edge row of
+section 4. A grid point on a macro therefore moves to the macro's edge, by
+up to 26.1 um (``u_eri.u_spare_13``, beside the output buffer).
+
+===============  ========  =====  ===========  =======  ==========================
+Area             Clusters  Grid   Pitch (um)   Supply   Instances
+===============  ========  =====  ===========  =======  ==========================
+Switched region  21        7 x 3  37.5 x 36.0  VDD_ERI  u_eri.u_spare_00 to 20
+Always-on band   4         4 x 1  45.6         VDD_AON  u_aon.u_spare_00 to 03
+South strip      3         3 x 1  87.48        VDD_AON  u_aon.u_spare_04 to 06
+===============  ========  =====  ===========  =======  ==========================
+
+The band's clusters lie between x = 40 and x = 222.44 um, clear of the row
+bus flip-flops at its ends. A spare may be wired only to logic of its own
+domain, and a switched signal reaches an always-on spare only through a
+clamp.
+
+The 280 spare cells add 33.9 um2, 0.10% of the core. They count as standard
+cells in the utilization of the routed block: 56.03% with them and 55.93%
+without on the final database of route-12 (``make check-spares``). They are
+added after placement, so the 51.7% at the floorplan leaves them out.
+``make check-spares`` fails if a spare is missing, an input is off its tie
+net, a spare is on the wrong supply or group or off its rows, or a spare is
+in a scan chain.

@@ -615,8 +615,13 @@ check "scan coverage" {
     set plain {}
     set unchained {}
     set flops 0
+    set spare_flops 0
     foreach cell [$block getInsts] {
         if {![is_flop $cell]} continue
+        if {[string match *.u_spare_* [$cell getName]]} {
+            incr spare_flops
+            continue
+        }
         incr flops
         if {![string match SDFH* [[$cell getMaster] getName]]} {
             lappend plain [$cell getName]
@@ -638,7 +643,7 @@ check "scan coverage" {
     }
     set balanced [expr {[tcl::mathfunc::max {*}$spread] <= 1}]
     list [expr {$flops > 0 && [llength $plain] == 0 && [llength $unchained] == 0 && $balanced}] \
-        "$flops flops, [llength $plain] without scan, [llength $unchained] outside the chains, length spread by clock [join $spread /]"
+        "$flops flops, [llength $plain] without scan, [llength $unchained] outside the chains, length spread by clock [join $spread /], $spare_flops spare flops left out"
 }
 
 puts "check_floorplan: $checks checks, $failures failed"

@@ -46,6 +46,8 @@ foreach line [split $report "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "Warning:*" $line]} continue
     if {[regexp {_rst_sync\.stage1\$_DFF_P_/D$} $line]} continue
+    # spare flip-flops have their clock on a tie net until an ECO uses them
+    if {[regexp {\.u_spare_[0-9]+\.flop/CLK$} $line]} continue
     # the flow's own mode cuts the fan-out of scan_en on purpose
     if {![info exists ::env(SIGNOFF_MODE)] && [regexp {/SE$} $line]} continue
     puts "unconstrained or unchecked: $line"
