@@ -242,7 +242,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff check-final check-spares
+.PHONY: signoff check-final check-spares hold-classes
 # Utilization, SLVT share and clock insertion delay of the routed block
 check-final:
 	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final
@@ -250,6 +250,10 @@ check-final:
 # Spare cells: present, tied, on their domain's supply and outside the chains
 check-spares:
 	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
+
+# Hold buffers of the routed block by path class; SIGNOFF_MODE picks a mode
+hold-classes:
+	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
 
 # Every part runs whatever the others give; the target fails if any part
 # fails. SIGNOFF OPEN (every miss on the pending list) exits 0.
@@ -261,4 +265,5 @@ signoff: handoff
 	$(MAKE) netlist NETLIST_DB=$(FINAL_ODB) || failed="$$failed netlist"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-spares || failed="$$failed check-spares"; \
+	$(MAKE) hold-classes || failed="$$failed hold-classes"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }

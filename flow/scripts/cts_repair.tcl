@@ -48,7 +48,10 @@ hold_boundary 0
 repair_design_helper
 hold_boundary 1
 
-repair_timing_helper
+# Setup only. Hold is repaired once, on the global routes: padded here on
+# placement estimates as well, the port and scan paths were padded a second
+# time after global routing, well past the hold margin.
+repair_timing_helper -setup
 
 sort_new_cells
 detailed_placement
