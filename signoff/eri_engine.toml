@@ -5,6 +5,12 @@
 include = "signoff/eri_engine.limits.toml"
 design  = "design.json"
 
+# The RTL match runs out of time on the Boys table's SECDED decoder and
+# FMA: with the default time-outs 494 compare points fell back to random
+# cycles, with four times them 300, all partial-product registers of the
+# five FP32 multipliers.
+patience = 4
+
 [files]
 synth = "build/synth/eri_engine.v"
 def   = "build/final/eri_engine.def"
