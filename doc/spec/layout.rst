@@ -51,9 +51,14 @@ router finds no access point (92 pins without one, run route-09). Each pin
 is therefore reached by an escape via (``VIA45_PIN``, drawn by
 ``flow/scripts/boys_access.tcl``): the library's VIA45 turned a quarter, so
 that its 0.024 um wide M4 pad lies in line with the pin, covers it and runs
-0.022 um out of the table edge. The cut and the M5 pad lie over the pin and
-the edge, where the abstract has no obstruction, and the router's M5 wire
-joins the pad from the south. The table is moved 10 nm west of its snapped
+0.060 um out of the table edge, which gives the pad M4's minimum area of
+0.002 um2 on its own. The cut and the M5 pad lie over the pin and the edge,
+where the abstract has no obstruction, and the router's M5 wire joins the
+pad from the south. The pad runs north-south on a layer whose wires run
+east-west: OpenROAD's rule check, which sign-off runs, reports nothing
+there, but the router's own check reports each of the 92 pads as a
+RightWayOnGridOnly marker. On the kit's abstract a pin on the table's side
+has no access that runs east-west. The table is moved 10 nm west of its snapped
 place so that every pin centre lies on an M5 track.
 
 The router does not route to a pin whose access it cannot compute, so

@@ -5,8 +5,8 @@
 # the M4 direction, and the kit's M4 obstruction covers the whole macro.
 # A library via on a pin would put its M4 pad into the obstruction, and the
 # router finds no other way in. Each pin therefore gets a VIA45 turned a
-# quarter (VIA45_PIN): its M4 pad is as wide as the pin and abuts it from
-# outside the table, and its cut and M5 pad lie outside the table too.
+# quarter (VIA45_PIN): its M4 pad is as wide as the pin, covers it and runs
+# out of the table edge in line with it.
 #
 # For routing, each pin is taken off its net and stands in as a port on the
 # via's M5 pad, with the via's M4 and V4 shapes held as obstructions. After
@@ -26,6 +26,8 @@ proc boys_table {} {
     return [lindex $found 0]
 }
 
+# The turned pad is as narrow as the pin, so it is drawn long enough south
+# of the cut to hold M4's minimum area on its own.
 proc boys_pin_via {} {
     set block [ord::get_db_block]
     set via [$block findVia VIA45_PIN]
@@ -36,7 +38,10 @@ proc boys_pin_via {} {
     foreach box [[[ord::get_db_tech] findVia VIA45] getBoxes] {
         set layer [$box getTechLayer]
         if {[$layer getName] eq "M4"} {
-            odb::dbBox_create $via $layer [$box yMin] [$box xMin] [$box yMax] [$box xMax]
+            set width  [expr {[$box yMax] - [$box yMin]}]
+            set length [expr {int(ceil(double([$layer getArea]) / $width))}]
+            set length [expr {max($length + $length % 2, [$box xMax] - [$box xMin])}]
+            odb::dbBox_create $via $layer [$box yMin] [expr {[$box xMax] - $length}] [$box yMax] [$box xMax]
         } else {
             odb::dbBox_create $via $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }
