@@ -98,6 +98,8 @@ module contract_tb;
 
     for (genvar lanes = 1; lanes <= 3; lanes++) begin : g_harness
 
+        localparam int WORDS = (lanes == 3) ? 3 : 2;
+
         // sequencer and neighbour units, driven by the bench
         logic         start;
         logic [7:0]   shells;
@@ -126,10 +128,15 @@ module contract_tb;
         logic         ct_e_negate;
         logic [1:0]   ct_r_re;
         logic [13:0]  ct_r_row;
-        logic [1:0]   ct_lane_bank;
-        logic [1:0]   ct_lane_half;
+        logic [WORDS-1:0] ct_lane_bank;
+        logic [WORDS-1:0] ct_lane_half;
+        logic         ct_k_re;
+        logic [7:0]   ct_k_row;
+        logic         ct_k_half;
+        logic         ct_k_negate;
         logic [31:0]  ct_e_word;
-        logic [63:0]  ct_lane_word;
+        logic [31:0]  ct_k_word;
+        logic [32*WORDS-1:0] ct_lane_word;
         logic [1:0]   ct_w_we;
         logic [13:0]  ct_w_row;
         logic [1:0]   ct_w_half;
@@ -182,7 +189,12 @@ module contract_tb;
             .ct_r_row     (ct_r_row),
             .ct_lane_bank (ct_lane_bank),
             .ct_lane_half (ct_lane_half),
+            .ct_k_re      (ct_k_re),
+            .ct_k_row     (ct_k_row),
+            .ct_k_half    (ct_k_half),
+            .ct_k_negate  (ct_k_negate),
             .ct_e_word    (ct_e_word),
+            .ct_k_word    (ct_k_word),
             .ct_lane_word (ct_lane_word),
             .ct_w_we      (ct_w_we),
             .ct_w_row     (ct_w_row),
@@ -194,7 +206,9 @@ module contract_tb;
             .res_ready    (res_ready)
         );
 
-        xbar u_xbar (
+        xbar #(
+            .LANES (lanes)
+        ) u_xbar (
             .clk          (clk),
             .rst_n        (rst_n),
             .s2_active    (s2_active),
@@ -221,7 +235,12 @@ module contract_tb;
             .ct_r_row     (ct_r_row),
             .ct_lane_bank (ct_lane_bank),
             .ct_lane_half (ct_lane_half),
+            .ct_k_re      (ct_k_re),
+            .ct_k_row     (ct_k_row),
+            .ct_k_half    (ct_k_half),
+            .ct_k_negate  (ct_k_negate),
             .ct_e_word    (ct_e_word),
+            .ct_k_word    (ct_k_word),
             .ct_lane_word (ct_lane_word),
             .ct_w_we      (ct_w_we),
             .ct_w_row     (ct_w_row),
@@ -339,10 +358,16 @@ module contract_tb;
             @(negedge clk);
             ps_e_we = 1'b0;
 
-            // R^(0) rows, then filler over the rows that the build uses
+            // R^(0) rows, then filler over the rows of the build and of the
+            // W buffers. The build's port takes rows below 96 only, so the
+            // rows above are written into the model directly.
+            for (int row = 96; row < 128; row++) begin
+                rbank[2 * set][row]     = {$urandom(), $urandom()};
+                rbank[2 * set + 1][row] = {$urandom(), $urandom()};
+            end
             s2_active = 1'b1;
             s2_half   = 1'(set);
-            for (int row = 0; row < 83; row++) begin
+            for (int row = 0; row < 96; row++) begin
                 @(negedge clk);
                 hr_we    = 2'b11;
                 hr_wrow  = {7'(row), 7'(row)};
@@ -379,6 +404,7 @@ module contract_tb;
         // ==================================================================
 
         bit sink_hold;
+        int current_quartet;
 
         task automatic contract_quartet(input int quartet);
             int begun;
@@ -386,6 +412,7 @@ module contract_tb;
             if (quartet == quartet_total - HELD) begin
                 sink_hold = 1'b1;
             end
+            current_quartet = quartet;
             s3_active = 1'b1;
             s3_set    = 1'(quartet % 2);
             start     = 1'b1;
@@ -405,6 +432,95 @@ module contract_tb;
             end
             s3_active = 1'b0;
         endtask
+
+        // ==================================================================
+        // W buffers: a group's words all written before step 2 reads them
+        // ==================================================================
+
+        // A W buffer starts a new epoch with its first write after a read.
+        // Every S3 read of a W row must find all words of the epoch's group
+        // written, counted once each by bank, row and half, or by row and
+        // half with three lanes, where every word has a row of its own and
+        // may go to both banks.
+        int w_quartet;
+        bit w_seen    [0:1][0:511];
+        int w_words   [0:1];
+        int w_epoch   [0:1];
+        bit w_reading [0:1];
+
+        function automatic int w_buffer_of(int row);
+            if (lanes == 3) begin
+                return (row < 84) ? 0 : 1;
+            end
+            return (row < 72) ? 0 : 1;
+        endfunction
+
+        function automatic int group_words(int quartet, int group);
+            logic [7:0] code;
+            int shell [0:3];
+            int top;
+            int pairs;
+            int members;
+            code = shell_code(quartet);
+            for (int position = 0; position < 4; position++) begin
+                shell[position] = (code[2*position +: 2] == 2'd3) ? 2 : int'(code[2*position +: 2]);
+            end
+            top     = shell[0] + shell[1];
+            pairs   = ((shell[2] + 1) * (shell[2] + 2) / 2) * ((shell[3] + 1) * (shell[3] + 2) / 2);
+            members = (pairs - 2 * group > 2) ? 2 : pairs - 2 * group;
+            return members * (top + 1) * (top + 2) * (top + 3) / 6;
+        endfunction
+
+        always @(posedge clk) begin
+            if (rst_n && s3_active) begin
+                if (start) begin
+                    w_quartet = current_quartet;
+                    for (int buffer = 0; buffer < 2; buffer++) begin
+                        w_words[buffer]   = 0;
+                        w_epoch[buffer]   = -1;
+                        w_reading[buffer] = 1'b1;
+                    end
+                end
+                for (int side = 0; side < 2; side++) begin
+                    int bank;
+                    int row;
+                    int buffer;
+                    int key;
+                    int expected;
+                    bank = 2 * int'(s3_set) + side;
+                    row  = int'(rb_wrow[7*bank +: 7]);
+                    if (rb_we[bank] && row >= 48) begin
+                        buffer = w_buffer_of(row);
+                        key    = 2 * row + (rb_wmask[64*bank] ? 0 : 1) + ((lanes == 3) ? 0 : 256 * side);
+                        if (w_reading[buffer]) begin
+                            for (int index = 0; index < 512; index++) begin
+                                w_seen[buffer][index] = 1'b0;
+                            end
+                            w_words[buffer]   = 0;
+                            w_epoch[buffer]   = w_epoch[buffer] + 1;
+                            w_reading[buffer] = 1'b0;
+                        end
+                        if (!w_seen[buffer][key]) begin
+                            w_seen[buffer][key] = 1'b1;
+                            w_words[buffer]     = w_words[buffer] + 1;
+                        end
+                    end
+                    row = int'(rb_rrow[7*bank +: 7]);
+                    if (rb_re[bank] && row >= 48) begin
+                        buffer   = w_buffer_of(row);
+                        expected = (w_epoch[buffer] < 0) ? 1 : group_words(w_quartet, buffer + 2 * w_epoch[buffer]);
+                        w_reading[buffer] = 1'b1;
+                        if (w_words[buffer] < expected) begin
+                            errors[lanes]++;
+                            if (errors[lanes] <= 10) begin
+                                $error("lanes %0d quartet %0d: W row %0d of buffer %0d read with %0d of %0d words written",
+                                       lanes, w_quartet, row, buffer, w_words[buffer], expected);
+                            end
+                        end
+                    end
+                end
+            end
+        end
 
         initial begin : sequence_quartets
             start      = 1'b0;
