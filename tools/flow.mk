@@ -73,3 +73,19 @@ equiv:
 # ==========================================================================
 NETLIST_WRITE_CMD = laypnr -exit
 NETLIST_SIM_CMD   = poppy sim -nospecify --seed 1 --top netlist_tb
+
+# ==========================================================================
+# Hand-off views and their checks
+# ==========================================================================
+FAST_LIBS     = $(foreach vt,$(SLOW_FLAVOURS),\
+                  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+
+# laypnr writes the views from the database; OpenSTA times the models and
+# reads the stand-alone SDC with the netlist, as an integrator would.
+HANDOFF_CMD   = laypnr -exit
+VIEWS_ROUTER  = laypnr -exit
+VIEWS_TIMER   = sta -no_init -no_splash -exit
