@@ -183,6 +183,121 @@ $(FINAL_DIR)/eri_engine.def: $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/eri_engine.v
 
 # ==========================================================================
+# Timing repair on the routed block
+# ==========================================================================
+# The ECO stage reads the route stage's last database (5_3_fillcell.odb)
+# and repairs what fails there. A database that it writes is copied to
+# 5_route.odb with its constraints, so that the final stage takes it. The
+# copy keeps the older date of 5_4_eco.odb, so that eco.rpt stays newer
+# than its input. A clean run copies the route stage's own database back
+# if an earlier repair had replaced it. ECO_SDC_FILE and ECO_DB name other
+# constraints or another database.
+ECO_REPORT    = $(FLOW_WORK)/reports/asap7/eri_engine/base/eco.rpt
+ECO_ODB       = $(FLOW_RESULTS)/5_4_eco.odb
+ECO_SDC_FILE ?= $(SDC)
+ECO_DB       ?=
+STAGE_eco     = $(FLOW_SETTINGS) $(ECO_SDC_FILE) $(ECO_DB) \
+                $(addprefix flow/scripts/,eco.tcl boys_access.tcl)
+
+.PHONY: eco
+eco: $(ECO_REPORT)
+
+$(ECO_REPORT): $(FLOW_RESULTS)/5_route.odb $(STAMP_DIR)/eco.sha
+	ECO_SDC_FILE=$(abspath $(ECO_SDC_FILE)) ECO_DB=$(ECO_DB) \
+	  $(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  || { [ ! -f $@ ] || mv -f $@ $(@:.rpt=-failed.rpt); exit 1; }
+	if [ -f $(ECO_ODB) ]; then \
+	  cp -p $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb; \
+	  cp -p $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	elif ! cmp -s $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; then \
+	  cp -p $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
+	  cp -p $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
+
+# The final stage runs the ECO stage first.
+$(FLOW_RESULTS)/6_final.gds: $(ECO_REPORT)
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+# Written from the final results as they stand; nothing is rebuilt. Each
+# timing model and its resolved constraints come from a session of one
+# corner and one mode, and the sessions run side by side.
+HANDOFF_DIR      ?= $(FINAL_DIR)
+HANDOFF_RESULTS  ?= $(FLOW_RESULTS)
+HANDOFF_DB       ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_JOBS     ?= 4
+HANDOFF_MODES     = func_on func_off shift
+HANDOFF_CORNERS   = ss ff
+HANDOFF_LIBS_ss   = $(SLOW_LIBS) $(MACRO_LIBS)
+HANDOFF_LIBS_ff   = $(FAST_LIBS) $(MACRO_LIBS)
+HANDOFF_LOGS      = $(HANDOFF_DIR)/logs
+HANDOFF_ENV       = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(SDC) HANDOFF_KIT=$(KIT)
+HANDOFF_SPEFS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eri_engine_$(corner).spef)
+HANDOFF_MODELS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(HANDOFF_DIR)/eri_engine_$(mode)_$(corner).lib))
+HANDOFF_SDCS      = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/eri_engine_$(mode).sdc)
+HANDOFF_COPIES    = $(addprefix $(HANDOFF_DIR)/eri_engine,.gds .v .upf)
+
+handoff_corner    = $(lastword $(subst _, ,$*))
+handoff_mode      = $(patsubst %_$(handoff_corner),%,$*)
+handoff_run       = $(HANDOFF_ENV) $(1) $(HANDOFF_CMD) flow/scripts/$(2).tcl > $(HANDOFF_LOGS)/$(3).log 2>&1 \
+                    || { tail -5 $(HANDOFF_LOGS)/$(3).log; exit 1; }
+
+.PHONY: handoff-views handoff-files
+handoff-views:
+	@mkdir -p $(HANDOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(HANDOFF_JOBS) handoff-files || exit 1; \
+	echo "handoff-views: $(HANDOFF_DIR) in $$(( $$(date +%s) - start )) s"
+
+handoff-files: $(HANDOFF_COPIES) $(HANDOFF_DIR)/eri_engine.lef $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+
+$(HANDOFF_DIR)/eri_engine.gds: FORCE
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
+
+$(HANDOFF_DIR)/eri_engine.v: FORCE
+	cp $(HANDOFF_RESULTS)/6_final.v $@
+
+$(HANDOFF_DIR)/eri_engine.upf: FORCE
+	cp flow/eri_engine.upf $@
+
+# Abstract, pin order and parasitics
+$(HANDOFF_DIR)/eri_engine.lef: FORCE
+	@echo "handoff: abstract and pin order"
+	@$(call handoff_run,,handoff_abstract,abstract)
+
+$(HANDOFF_SPEFS) &: FORCE
+	@echo "handoff: parasitics"
+	@$(call handoff_run,HANDOFF_RC_RULES=$(KIT)/rcx_patterns.rules,handoff_spef,spef)
+
+# One corner and one mode a session
+$(HANDOFF_DIR)/eri_engine_%.lib: $(HANDOFF_SPEFS)
+	@echo "handoff: timing model $*"
+	@$(call handoff_run,HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(handoff_corner))",handoff_timing,timing_$*)
+
+$(HANDOFF_DIR)/eri_engine_%.sdc: $(HANDOFF_DIR)/eri_engine_%_ss.lib $(HANDOFF_DIR)/eri_engine_%_ff.lib
+	@echo "handoff: constraints $*"
+	@$(call handoff_run,HANDOFF_MODE=$*,handoff_sdc,sdc_$*)
+
+# ==========================================================================
+# Hand-off checks
+# ==========================================================================
+# (a) pins against the netlist's ports, (b) the row bus on both edges,
+# (c) each timing model against flat timing, (d) the pin order file,
+# (e) the SDCs in a plain timer, (f) the SDCs against the project's.
+VIEWS_WORK ?= $(CHECK_DIR)/views
+
+.PHONY: check-views
+check-views:
+	@VIEWS_DIR=$(HANDOFF_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(HANDOFF_DB) VIEWS_SDC=$(SDC) \
+	  VIEWS_TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef \
+	  VIEWS_SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEWS_FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  VIEWS_ROUTER="$(VIEWS_ROUTER)" VIEWS_TIMER="$(VIEWS_TIMER)" VIEWS_JOBS=$(HANDOFF_JOBS) \
+	  python3 tests/handoff/check_views.py $(if $(VIEWS_ONLY),--only $(VIEWS_ONLY))
+
+# ==========================================================================
 # Netlist simulations
 # ==========================================================================
 # The final database once the flow writes one, the placed one until then.
@@ -265,5 +380,7 @@ signoff: handoff
 	$(MAKE) netlist NETLIST_DB=$(FINAL_ODB) || failed="$$failed netlist"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-spares || failed="$$failed check-spares"; \
+	$(MAKE) handoff-views || failed="$$failed handoff-views"; \
+	$(MAKE) check-views || failed="$$failed check-views"; \
 	$(MAKE) hold-classes || failed="$$failed hold-classes"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
