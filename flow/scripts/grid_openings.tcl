@@ -264,6 +264,31 @@ foreach net [$block getNets] {
 }
 puts "grid_openings: $cut M6 strap ends cut back and $pins_removed supply pin shapes removed at the row bus pins"
 
+# Cells under the cut strap ends would draw their current along the M2
+# rails from 4 um away: the row bus input buffers there raised the VSS drop
+# to 2.50% (signoff-04). Those stretches of the band hold no cells.
+# The row end caps stay; each stretch starts beside them.
+set y0 [expr {$low - $reach}]
+set y1 [expr {$high + $reach}]
+set west [expr {[$die xMin] + $margin}]
+set east [expr {[$die xMax] - $margin}]
+set west_start [$die xMin]
+set east_end   [$die xMax]
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    if {[$box xMin] < $west} {
+        set west_start [expr {max($west_start, [$box xMax])}]
+    }
+    if {[$box xMax] > $east} {
+        set east_end [expr {min($east_end, [$box xMin])}]
+    }
+}
+odb::dbBlockage_create $block $west_start $y0 $west $y1
+odb::dbBlockage_create $block $east $y0 $east_end $y1
+puts "grid_openings: cells kept out of the band's edges under the cut M6 straps"
+
 # ==========================================================================
 # Doubled vias
 # ==========================================================================
