@@ -48,10 +48,7 @@ hold_boundary 0
 repair_design_helper
 hold_boundary 1
 
-# Setup only. Hold is repaired once, on the global routes: padded here on
-# placement estimates as well, the port and scan paths were padded a second
-# time after global routing, well past the hold margin.
-repair_timing_helper -setup
+repair_timing_helper
 
 sort_new_cells
 detailed_placement
