@@ -180,10 +180,125 @@ implementation.
    * - I4
      - A third contraction lane cannot be fed: with single-port E buffers and R banks two lanes already reach the memory bound
      - low
-     - None: one lane is built (the count nearest 51,000 cells), and ``CONTRACTION_LANES`` = 3 builds two
-     - none; CONFIG reports the parameter
+     - Counted in 64-bit rows of two FP32 words, the bound holds for step 1 only; ``CONTRACTION_LANES`` = 3 now builds a third lane beside the step 2 pairs (contraction specification, section 3; rows L1 to L6). One lane is built, the count nearest 51,000 cells
+     - bench with ``ERI_LANES`` = 1, 2 and 3 (CONFIG and quartet schedule checks)
    * - I5
      - The floorplan's timing repair replaced an always-on inverter by a switched inverter of the same signal, so an always-on register read a switched cell with no clamp; found by the netlist power-off simulation
      - high
      - Nets that join both domains and the clamp cells are held before any repair, and released only while scan insertion rewires flip-flops
      - ``make check-place`` (isolation); ``make netlist-power_off``
+
+4. Findings after the first whole sign-off
+==========================================
+
+A reading of the signed-off design (signoff-02, layout route-08) found the
+cases below. Each held, and each is fixed in the commits that follow
+route-08; the runs are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - M1
+     - The layout and sign-off read copies of the Boys table and R bank abstracts with the M4 rails and obstruction set back from the pin edge; against the kit's macro every via that the router put in the set-back is a spacing error or a short, and no check saw it
+     - high
+     - Layout and sign-off read the kit's abstracts unchanged. The Boys table pins, which no router access reaches on the kit's abstract (route-09, route-10), take quarter-turned vias whose M4 pad lies in line with the pin (``VIA45_PIN``, at M4's minimum area since route-13); R banks 0 and 3 face 3 um pin channels. Open: the pads run north-south on M4, which the router's own rule check reports as 92 RightWayOnGridOnly markers and OpenROAD's check, which sign-off runs, does not
+     - sign-off's ``macros`` and ``routing`` on the kit's abstracts (route-11 and signoff-03)
+   * - M2
+     - No spare cells, so no metal-only ECO is possible after tape-out
+     - medium
+     - 28 clusters of ten tied cells, each on its own domain's supply and outside the chains (layout section 5)
+     - ``make check-spares``; floorplan check (scan coverage); sign-off's ``structure``, ``equiv`` and ``crossings``
+   * - M3
+     - No routed run record names a timing path, so the margin's cause is not written down
+     - low
+     - Each routed run record lists the five worst setup and hold paths of each mode from sign-off's report (``runs/worst_paths.py``) and says what limits the worst one
+     - route-11 and later records
+   * - M4
+     - 2,124 hold buffers, 1,706 of them on port inputs with a median of 30 ps of slack against a 10 ps margin, because hold was repaired twice, on placement estimates and on global routes
+     - medium
+     - ``make hold-classes`` classes the buffers by path. Hold repaired once, on the global routes, cut route-08's placement to 1,769 and route-12 to 1,574 buffers, but on the third-lane netlist (route-16) it left 367 hold misses after detailed routing and 2,849 buffers with the ECO stage's repair, against 1,842 with both passes. Both passes are kept; the port chains' real need (minimum input delay 0 against core_clk's late west half) remains open
+     - ``make hold-classes`` in every whole run (route-12, signoff-04, route-16, signoff-05)
+   * - M5
+     - With ``CONTRACTION_LANES`` = 3, CONFIG reported three lanes where two are built, so software and the throughput goal would count a lane that does not exist
+     - medium
+     - CONFIG reports the lanes built; at one lane the new RTL is proved equal to the frozen synthesized netlist
+     - bench with ``ERI_LANES`` = 1, 2 and 3 (fails on the RTL of ef0602d at three lanes); equivalence check at one lane against the synthesized netlist of ef0602d, as ``make equiv`` runs it with that netlist in place of the placed one (exit 0)
+   * - M6
+     - The timing-only mutant of ``hermite_r.v:284`` survives, since no test checks a cycle count
+     - medium
+     - The workload run checks the start cycle of every (pp|pp) quartet against the specification's stage lengths
+     - sign-off's ``mutants`` (the mutant is caught: 19 of 20 control mutants)
+   * - M7
+     - The RTL match left 494 of 33,107 compare points (the Boys table's ECC outputs and read data, and FMA partial products) to 20,000 random cycles
+     - low
+     - The check's prover was stopped at its time-out, spending 99% of its run on the FMA partial products, so none of its results counted; the ECC points prove in under a second. With four times the time-outs (``patience = 4``) it ends, and the 300 points left are the partial-product registers of the five FP32 multipliers, which its SAT method does not decide. The equivalence check of ``make equiv`` proves the whole netlist, multipliers included
+     - sign-off's ``rtl`` (signoff-03); ``make equiv`` in CI
+   * - M8
+     - The stage targets took their databases as order-only prerequisites, so a reused build folder could be signed off on a layout of older scripts or RTL
+     - medium
+     - Each stage depends on a stamp of its inputs' digests, rewritten only when they change
+     - a touched file reruns nothing, a changed script reruns its stage (``make handoff``)
+   * - M9
+     - Row bus input buffers placed in the 4 um at the band's edges, where the M6 straps are cut back over the pins, drew their current along the M2 rails: VSS drop 2.50% against 2.4% (signoff-04)
+     - high
+     - Those stretches of the band carry a placement blockage beside the row end caps
+     - sign-off's ``ir`` (signoff-05)
+
+5. Review of the third contraction lane
+=======================================
+
+The third lane (contraction specification, section 3) was reviewed as a
+change of the architecture by a reader with no part in it, from the
+specification and the RTL, with concrete cases worked through the design
+note and the unit and top-level benches. The review found no fault in the
+RTL: results keep their order, no single-port memory is read or written
+twice in a cycle, W never overwrites R data still needed, and the one- and
+two-lane behaviour is unchanged (lockstep simulation of the old and new
+``contract_ctl`` and ``xbar`` at one and two lanes, three seeds of about
+228,000 cycles each). Its findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 30
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - L1
+     - The interface document still gave CONFIG as "1 or 2, two for 3", which software reads
+     - medium
+     - The CONFIG row gives 1 to 3, the lanes built
+     - bench ``+test=workload`` with ``ERI_LANES`` = 3 (CONFIG = 3)
+   * - L2
+     - The verification plan still gave two lanes for ``CONTRACTION_LANES`` = 3 and the two-lane figures in its three-lane row
+     - medium
+     - Section 5 gives 347, 439 and 878 cycles at three lanes and both fail-once cases
+     - the eight bench runs at ``ERI_LANES`` = 3
+   * - L3
+     - The design note said every sum of a quartet with lane 2 has three terms or more; step 2 sums have two where la + lb = 1
+     - low
+     - The note now says every step 1 sum; the W queue bound rests on step 1 sums only, so it holds
+     - unit test with the W queue monitor (peak 5 of 6)
+   * - L4
+     - No test resets the core while lane 2 is busy, with words in the W queue and a record queued
+     - low
+     - None in the RTL: the reset clears the queue and the walk. A copy of the unit test that resets the units in mid-(dd|dd) and reruns the quartet passed all 87 quartets, and a copy whose W queue survives the reset was caught. The case is not yet in the unit test
+     - open: to be added to ``contract_tb``
+   * - L5
+     - The unit test's W check counts written words by row, not by bank, so a read from a bank whose copy is not yet written would pass that check
+     - low
+     - None in the RTL: both copies are written in the same cycle, and a mutant that writes one bank only fails on results
+     - unit test (results)
+   * - L6
+     - Lane 2's wait before step 2 sum-groups are issued is never exercised; a copy without it passes
+     - low
+     - The guard is kept: with la + lb = 1 the order without it would rest on timing alone
+     - none; listed in the contraction specification

@@ -162,8 +162,8 @@ Offset   Name            Access  Fields
 0x000    ID              RO      31:0 0x45524931
 0x004    PWR_STATUS      RO      1:0 power state, 2 clamps engaged, 3 datapath reset held,
                                  4 pwr_req, 5 pwr_ack
-0x100    CONFIG          RO      1:0 contraction lanes built (1 or 2, two for
-                                 ``CONTRACTION_LANES`` = 3), 9:8 largest shell (2)
+0x100    CONFIG          RO      1:0 contraction lanes built (1 to 3, the value
+                                 of ``CONTRACTION_LANES``), 9:8 largest shell (2)
 0x104    CTRL            RW      0 ENABLE, 1 TABLE_VALID
 0x108    STATUS          RO      0 idle, 1 BIST busy, 2 table valid, 3 enabled,
                                  4 intake open, 5 stop requested

@@ -181,10 +181,16 @@ Region       Rows     Contents
 R0           0-47     R^(0) after the build, and the even levels n >= 2 during it
 LIVE         48-82    the odd levels n >= 1 during the build
 W            48-95    W during the contraction, two buffers of 24 rows
+W, 3 lanes   48-118   W during the contraction with three lanes, two buffers
+                      of 35 rows
 ===========  =======  ========================================================
 
 W_tuv for member j (0 or 1) of ket group g lies in bank 2k + parity(tuv),
-row 48 + 24 x (g mod 2) + rank(t,u,v), half-row j.
+row 48 + 24 x (g mod 2) + rank(t,u,v), half-row j. With three contraction
+lanes it lies in row 48 + 36 x (g mod 2) + 22 x parity(tuv) + rank(t,u,v),
+half-row j, of bank 2k + parity(tuv), and of bank 2k+1 - parity(tuv) as well
+when the quartet uses the third lane (contraction section 3.4). The R build
+uses rows below 96 only.
 
 5. Numerical definitions
 ========================

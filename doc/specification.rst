@@ -94,7 +94,7 @@ Unit               Contents                                           Cells
 =================  =================================================  ============
 
 ``CONTRACTION_LANES`` (1 to 3) sets the number of contraction lanes. It is
-set to the value whose synthesized cell count lies nearest 51,000 (section 9).
+set to the value whose synthesized cell count lies nearest 51,000 (section 10).
 
 4. Pipeline and throughput
 ==========================
@@ -275,19 +275,33 @@ bump feeds the M9 straps under a 16 um pad.
 10. Sizing of the contraction
 =============================
 
-``CONTRACTION_LANES`` was set after the first full synthesis at 1.25 ns, to
-the value whose cell count lies nearest the planned 51,000. The counts are
-listed below.
+``CONTRACTION_LANES`` (1 to 3) builds that many contraction lanes, and CONFIG
+reports the count. It was set after the first full synthesis at 1.25 ns to
+one lane, the count whose cells lie nearest the planned 51,000 (56,687,
+against 60,851 at two lanes). The flat count with the two domains kept apart
+is 56,151 cells.
 
-=====  ========  ==========================================
-Lanes  Cells     Note
-=====  ========  ==========================================
-1      56,687    chosen
-2      60,851
-3      60,895    the third lane is not built (review I4)
-=====  ========  ==========================================
+Every lane count was synthesized again once the third lane was built
+(``make synth LANES=N``). The cells and the (pp|pp) figures of each count
+are listed below. S3 is the contraction of one (pp|pp) quartet (contraction
+section 2.6), and the interval is the sustained interval of section 4 for
+back-to-back (pp|pp) quartets, which the workload run of the testbench
+reports as ``FIGURE pppp_cycles``.
 
-The flat count with the two domains kept apart is 56,151 cells.
+=====  ======  =========  ========  =====
+Lanes  Cells   S3         Interval  Note
+=====  ======  =========  ========  =====
+1      55,467  650        652       built
+2      60,874  431        481
+3      66,305  347        439
+=====  ======  =========  ========  =====
+
+At one lane the interval is the contraction and its start. At two and three
+lanes it is set by the two E sets, half of S1, S2 and S3 of one quartet with
+their start cycles, so the third lane gains 42 cycles a quartet where S3
+gains 84. The synthesis estimate at three lanes misses the 1.25 ns clock by
+5 ps on a path inside the Boys unit, within the spread of the estimate, and
+one and two lanes meet it.
 
 11. Test
 ========

@@ -230,9 +230,8 @@ this testbench.
 ==================================
 
 The workload run reads CONFIG and requires its lane field to equal the
-number of contraction lanes that ``CONTRACTION_LANES`` builds: one for 1,
-and two for 2 and for 3, because the contraction builds at most two lanes
-(contraction specification, section 2.4).
+number of contraction lanes that ``CONTRACTION_LANES`` builds, which is
+the parameter itself, 1 to 3 (contraction specification, section 3).
 
 The run then predicts the S1 start of every quartet of the (pp|pp) stream
 from the stage lengths of the specification and the start rules of the
@@ -251,7 +250,7 @@ Boys at L = 4, start to done                126 (T < 40), 118 (T >= 40)   Boys u
                                                                           section 3.1
 Hermite R build at L = 4, start to done     53                            Hermite R unit,
                                                                           section 4.4
-Contraction of (pp|pp), start to done       650 at one lane, 431 at two   contraction,
+Contraction of (pp|pp), start to done       650, 431, 347 at 1, 2, 3      contraction,
                                                                           section 2.6
 Stage start after the done that allows it   2                             datapath control,
                                                                           section 2.1
@@ -262,7 +261,7 @@ Hermite R start after the Boys done         1                             datapa
 S1 also needs the E set of the quartet two ahead, which is released when
 that quartet's S3 is done. Quartet 2 is the first to wait for a set, so its
 S1 starts 345 + 2 + 126 + 1 + 53 + 2 + S3 + 2 cycles after that of quartet
-0, which is 1,181 cycles at one lane and 962 at two. The whole R build of
+0, which is 1,181 cycles at one lane, 962 at two and 878 at three. The whole R build of
 quartet 0 lies in that figure. At one lane the contraction is then the
 longest stage, and every later quartet starts S3 + 2 = 652 cycles after the
 one before it. At two lanes the two E sets are the bound, and every quartet
@@ -290,12 +289,15 @@ every lane count in both simulators.
 not defined    1             652                  1,181
 1              1             652                  1,181
 2              2             481                  962
-3              2             481                  962
+3              3             439                  878
 =============  ============  ===================  ===============================
 
 Both checks were seen to fail. With the RTL of commit ``ef0602d`` and
-``ERI_LANES`` = 3 the run stops with ``CONFIG reports 3 lanes, but
-CONTRACTION_LANES = 3 builds 2``. With the mutant ``hermite_r.v:284`` of
+``ERI_LANES`` = 3 the run stopped with ``CONFIG reports 3 lanes, but
+CONTRACTION_LANES = 3 builds 2``, and with the RTL of commit ``f088235``,
+which limited CONFIG to two lanes, with ``CONFIG reports 2 lanes, but
+CONTRACTION_LANES = 3 builds 3``. With lane 2 switched off in a copy of the
+RTL the three-lane run stops with quartet 2 at 962 cycles against 878. With the mutant ``hermite_r.v:284`` of
 section 7 written into a copy of the RTL it stops with ``S1 of (pp|pp)
 quartet 2 of the stream started 1185 core_clk cycles after the first, the
 stage lengths give 1181 with 1 lanes built``. Both simulators gave the same
@@ -458,8 +460,33 @@ insertion delay and spread of each clock at both corners. Given a missing
 parasitics file (``FINAL_SPEF=/tmp/none.spef``) it printed ``FAIL inputs``
 and exited with 1.
 
-9. Not covered
-==============
+9. RTL match
+============
+
+Sign-off's RTL match compares the final netlist with the RTL register by
+register. A structural pass settles most compare points, and a SAT prover
+with a limit of 3,000 conflicts for each point takes the rest in one run,
+whose results count only if it ends within the check's time-out. The
+middle 30 bits of each partial product (``product_low_1`` and
+``product_high_1`` of the five FMAs) are built from radix-4 digits in
+synthesis and are not decided within that limit, and the failed attempts on
+them take 99% of the prover's run. That run needs about 390 s on this
+netlist and was stopped at the default time-out, so every open point then
+rested on 64 random runs of 20,000 cycles: 494 points in signoff-02,
+``ecc_corrected``, ``ecc_uncorrectable`` and ``table_data`` of the Boys
+unit among them, although the prover settles those 34 points in 72 calls of
+at most 1,104 conflicts. The decoder's structure, merged or copied
+registers and the synthesis settings were ruled out as causes, and a
+synthesis for provable arithmetic made the products no easier.
+
+With ``patience = 4`` in the sign-off configuration the prover ends, and
+only the 300 product bits remain on random cycles (signoff-03, ``rtl``).
+The equivalence check of ``make equiv``, with the synthesis stages as
+hints, proves every register of the placed netlist against the RTL, the
+products included.
+
+10. Not covered
+===============
 
 The testbench leaves the cases below to other checks or open. A fall of
 ``pwr_req`` during POWERING_UP and ``apb_rst_n`` during a drain are not

@@ -33,8 +33,8 @@ Module             Function
 =================  ===============================================================
 
 A quartet runs from a one-cycle ``start`` to a one-cycle ``done``. At two
-lanes a (pp|pp) quartet takes 431 cycles and a (dd|dd) quartet 13,575
-(section 2.6).
+lanes a (pp|pp) quartet takes 431 cycles and a (dd|dd) quartet 13,575, and
+at three lanes 347 and 10,696 (section 2.6).
 
 2. Schedule
 ===========
@@ -105,18 +105,12 @@ way, which hides the write-to-read turnaround of about ten cycles.
 2.4 Lane count
 --------------
 
-``contract_ctl`` takes the parameter ``LANES`` (1 to 3). With 1 or 2 it
-builds that many lanes. With 3 it builds two lanes and behaves exactly as
-with 2, and its cell count and cycle figures are those of two lanes.
-
-A third lane cannot be fed from the memories of the plan. Each R bank
-delivers one row a cycle, and the E buffers are single-port. In step 1 the
-bank holding the larger parity class must deliver one word for every one of
-its targets and ket terms, and two lanes already reach that bound. In step 2
-the bra E buffer delivers one term a cycle, and one W row already serves
-both members. A third lane would find operands only in cycles in which
-step 2 leaves one bank idle, which depends on the term parities and would
-need stalls inside sums and accumulator storage in every lane.
+``contract_ctl`` takes the parameter ``LANES`` (1 to 3) and builds that many
+lanes. With one or two lanes every sum-group is formed as in section 2.2.
+With three, lanes 0 and 1 run the sum-groups of section 2.2, except that a
+member's step 1 sum-groups stop when its smaller parity class is used up,
+and lane 2 runs the rest of the larger class one target at a time, beside
+the step 2 pairs of lanes 0 and 1 (section 3).
 
 2.5 Pipeline
 ------------
@@ -143,25 +137,204 @@ comes three cycles after the last W write of the group.
 2.6 Cycle figures
 -----------------
 
-The S3 cycles below were measured in the unit testbench from ``start`` to
-``done`` with the sink always ready. The bound is the number of cycles in
-which the memories of section 2.4 can supply the operands.
+The S3 cycles below were measured in the unit testbench (section 9) from
+``start`` to ``done`` with the sink always ready. A bound is the number of
+turns in which the memories can supply the operands under the schedule of
+its lane count (section 3.1), without the pipeline and the W turnaround.
 
-=========  ==================  =======  =======  =======  ================
-Quartet    Multiply-adds       1 lane   2 lanes  3 lanes  Bound, 2 lanes
-=========  ==================  =======  =======  =======  ================
-(ss|ss)    2                   22       22       22       2
-(ps|ps)    42                  57       48       48       30
-(pp|pp)    627                 650      431      431      396
-(dd|dd)    23,856              24,115   13,575   13,575   13,440
-=========  ==================  =======  =======  =======  ================
+=========  =============  =======  =======  =======  ========  ========
+Quartet    Multiply-adds  1 lane   2 lanes  3 lanes  Bound,    Bound,
+                                                     2 lanes   3 lanes
+=========  =============  =======  =======  =======  ========  ========
+(ss|ss)    2              22       22       22       2         2
+(ps|ps)    42             57       48       48       30        30
+(pp|pp)    627            650      431      347      396       264
+(dd|dd)    23,856         24,115   13,575   10,696   13,440    10,416
+=========  =============  =======  =======  =======  ========  ========
 
 Small quartets are dominated by the pipeline and the W turnaround. The
 planned figures of about 340 and 12,000 cycles for (pp|pp) and (dd|dd)
 assumed both lanes busy in every cycle of step 1, which the parity split of
-the targets does not allow.
+the targets does not allow. The (ss|ss) and (ps|ps) quartets do not use
+lane 2 (section 3.2) and take the figures of two lanes.
 
-3. Addresses
+3. Third lane
+=============
+
+3.1 Operand words per cycle
+---------------------------
+
+In every cycle S3 can read one 64-bit row from each of the four memories of
+its set and half, which are the bra E buffer, the ket E buffer and R banks
+2k and 2k+1. Each row holds two FP32 words, so the memories offer eight
+words a cycle, and each R bank can also write one row. A slot turn issues
+one term of every sum of its sum-group, and every term needs one E word and
+one R^(0) or W word. The table below counts the words that one turn reads
+for the sum-groups that one, two and three lanes could form.
+
+=====  ================================  =========  =================  ===========
+Lanes  Sums of one turn                  E words    R bank words       Fed
+                                         (rows)     (rows)
+=====  ================================  =========  =================  ===========
+1      one step 1 or step 2 sum          1 (1)      1 (1)              yes
+2      step 1, one target of each        1 (1)      2 (2, one a bank)  yes
+       parity
+2      step 2, two members               1 (1)      2 (1)              yes
+3      step 1, three targets             1 (1)      3 (3, two in one   no
+                                                    bank)
+3      step 2, three members             1 (1)      3 (2, one a bank)  yes, but
+                                                                       see 3.6
+3      step 2 pair and one step 1        2 (2)      3 (2, one a bank)  yes, built
+       target
+=====  ================================  =========  =================  ===========
+
+Two lanes read at most three of the four rows and use one word of every E
+row they read. The bound that stopped a third lane holds for step 1 alone.
+Three targets that share a ket term need three R^(0) words, two of them of
+one parity and so in one bank, and these lie in one row only when their
+ranks happen to be 2r and 2r+1, which changes from one term to the next.
+A step 2 pair uses one W row, which holds both members, and leaves the ket
+buffer and the other R bank idle. Those two carry exactly one more step 1
+sum, if W can be read from either bank. The third lane is built on this
+turn, which feeds three multiply-adds from five words of four rows.
+
+3.2 Work of the third lane
+--------------------------
+
+With three lanes the pair walk of section 2.2 gives lanes 0 and 1 one target
+of each parity for as long as both classes last, and then ends the member.
+The rest of the larger class goes to lane 2, one target a sum. At the end of
+each member the pair walk puts a record of it (W buffer, member, ket E
+address and ket term limits) into a queue of two records. A second walk
+takes the records in turn and issues the remaining targets of each in rank
+order. A full record queue holds the pair walk at the end of a member. The
+split of the targets is listed below.
+
+=======  =======  =======  ==========  ===============  ===================
+la+lb    Even     Odd      Pairs per   Lane 2 sums per  First target of
+         targets  targets  member      member           lane 2 (rank)
+=======  =======  =======  ==========  ===============  ===================
+1        1        3        1           2                (0,1,0), odd, 1
+2        7        3        3           4                (1,0,1), even, 3
+3        7        13       7           6                (1,1,1), odd, 7
+4        22       13       13          9                (1,3,0), even, 13
+=======  =======  =======  ==========  ===============  ===================
+
+A quartet uses lane 2 when la+lb is at least 1 and lc+ld at least 2, which
+``contract_ctl`` decides at ``start``. Otherwise it runs exactly as with two
+lanes, except for the W rows of section 3.4. A bra of two s shells has a
+single target. A ket of three pairs or fewer forms at most two groups, so
+that step 1 of one group hardly overlaps step 2 of another, while the W
+writes to both banks of section 3.4 would slow its step 1. The condition
+also makes every step 1 sum of a quartet that uses lane 2 at least three
+terms long (its step 2 sums have two terms where la + lb = 1).
+
+3.3 Turns
+---------
+
+Each slot of the ring (section 2.1) holds, beside its sum-group of lanes 0
+and 1, one sum of lane 2 with its own term counter. Both issue in the slot's
+turn, and lane 2 follows the pipeline of section 2.5 with the ket E buffer
+on a port of its own. The turns that can occur read the memories as listed
+below, where p is the parity of the R^(0) index that lane 2 reads.
+
+=====================  =============  ======  ======  ======================
+Lanes 0 and 1          Lane 2         Bra E   Ket E   R banks
+=====================  =============  ======  ======  ======================
+step 1 pair or single  idle           none    1 word  R^(0) rows, one or
+                                                      both banks
+step 2 pair or single  idle           1 word  none    W row, bank of the
+                                                      parity of t+u+v
+step 2 pair or single  step 1 target  1 word  1 word  R^(0) row in bank p,
+                                                      W row in the other
+idle                   step 1 target  none    1 word  R^(0) row in bank p
+=====================  =============  ======  ======  ======================
+
+In cycle 2 of a turn (section 2.5) the requests of both go out together, the
+row of lanes 0 and 1 on the E port, the ket row of lane 2 on its own port
+and at most one row on each R bank port. In cycle 3 the crossbar returns
+``ct_e_word``, ``ct_k_word`` and the three lane words, and in cycle 4 all
+three lanes issue. A step 1 sum-group of lanes 0 and 1 never shares a turn
+with lane 2, because both would read the ket buffer at different words and
+need up to three R^(0) rows.
+
+3.4 W in both banks
+-------------------
+
+With three lanes W_tuv of member j of group g lies in both R banks of half
+k, in the same row, 48 + 36 x (g mod 2) + 22 x p + rank(t,u,v), half-row j,
+where p is the parity of t+u+v. Buffer 0 takes rows 48 to 82 and buffer 1
+rows 84 to 118, and each buffer holds the 22 even and 13 odd indices of
+la+lb = 4. A step 2 sum-group reads its W row from the bank that lane 2
+leaves free in that turn, and from the bank of parity p when lane 2 is idle.
+
+A quartet that uses lane 2 writes every W word to both banks in one cycle,
+through a queue of six words that writes one word a cycle. Only one of the
+two step 1 sources ends sums in a turn, so at most two words enter the queue
+in a cycle. Every step 1 sum of such a quartet has at least three terms, so a slot
+ends step 1 sums at most every third turn. At most eight words therefore
+arrive in four cycles and then none in the next eight, and the queue holds
+at most five. The pending W count of a buffer falls as each word leaves
+the queue, so step 2 waits for the queue as well. A quartet without lane 2
+writes each word once, in the bank of its parity, at once and without the
+queue.
+
+3.5 Allocation
+--------------
+
+The checks of section 2.3 hold for the sums of all three lanes, with the
+pending W counted in words. The rules below are added.
+
+- A step 1 sum-group of lanes 0 and 1 is allocated only in a turn whose slot
+  holds no lane 2 sum. Lanes 0 and 1 take a free turn first.
+- A lane 2 sum is allocated only in a turn without a step 1 sum-group of
+  lanes 0 and 1, and only while no step 2 sum-group of its W buffer is
+  issuing terms.
+- A step 2 sum-group of group g waits until every W word of buffer g mod 2
+  is written and no record of that buffer is left whose last lane 2 sum is
+  still to be allocated.
+
+The lane 2 sums of group g+1 thus run beside the step 2 pairs of group g,
+and those of group 0 in the turns that lanes 0 and 1 leave free while step 2
+of group 0 waits for them. A record of group g reaches the second walk only
+after the last step 2 sum-group of group g-2 has been allocated, because the
+pair walk reaches group g after it in the phase order, so the issuing count
+covers every step 2 sum-group that could still read the buffer.
+
+The wait of lane 2 for issuing step 2 sum-groups never decides in the unit
+test, and a copy without it passes. For la+lb of 2 or more the pair walk
+ends a member only after its first pairs have been allocated, and these
+wait on the same count. For la+lb = 1 the step 2 sums have two terms and
+end before the first W word of lane 2 is written. The wait is kept so that
+the W rule of section 2.3 holds for every lane without these timings.
+
+3.6 Forms not built
+-------------------
+
+Three lanes in step 1 cannot be fed (section 3.1). Step 2 in groups of three
+ket pairs can, with two members in one row of the bank of parity p and the
+third in the other bank. The stream order of the interface takes the ket
+pairs in groups of two, however, so the results of every third member would
+wait for the rest of a group of two. For a bra of two d shells that is up
+to 72 words held at a time, more storage than a lane.
+
+3.7 Rate
+--------
+
+With three lanes a (pp|pp) quartet spends 347 cycles in S3 against 431 with
+two (section 2.6). The bound of three lanes counts the turns of lanes 0 and
+1, which are their step 1 pairs plus the larger of their step 2 pairs and the
+sums of lane 2, since lane 2 runs only in turns without step 1 of lanes 0 and
+1. For (pp|pp) that is 99 + 165 = 264, with 132 turns of lane 2 beside the
+165, and for (dd|dd) 4,368 + 6,048 = 10,416, with 3,024 beside.
+
+Back-to-back (pp|pp) quartets are then bound by the two E sets. Quartet i+2
+starts S1 when S3 of quartet i is done, 345 + 2 + 126 + 1 + 53 + 2 + 347 + 2
+= 878 cycles after S1 of quartet i, which gives 439 cycles a quartet against
+481 with two lanes and 652 with one. The workload run of the testbench
+reports these as ``FIGURE pppp_cycles`` with ``ERI_LANES`` set to 3, 2 and 1.
+
+4. Addresses
 ============
 
 Word w of an E buffer lies in row w/2, in the high half for odd w. The E
@@ -181,16 +354,19 @@ Step    Index                 Bank of half k  Row                               
 
 Step 1 writes W_tuv(cd) to bank parity(t+u+v), row 48 + 24 x (g mod 2) +
 rank(t,u,v), half-row j, with the other half masked. Because t+u+v is at
-most 4, rank is at most 21 and the W rows are 48 to 69 and 72 to 93. The
-ket sign is applied by the crossbar, which inverts the sign bit of the E
-word when tau+nu+phi is odd.
+most 4, rank is at most 21 and the W rows are 48 to 69 and 72 to 93. With
+three lanes W takes the rows of section 3.4 instead, in both banks when the
+quartet uses lane 2, and a step 2 read takes the bank given there. Lane 2
+reads like lane 0 in step 1. The ket sign is applied by the crossbar, which
+inverts the sign bit of the E word when tau+nu+phi is odd.
 
-4. Result order and back-pressure
+5. Result order and back-pressure
 =================================
 
 Step 2 sums of one group end out of stream order, because their term counts
 differ. ``contract_ctl`` therefore holds a reorder buffer of six entries,
-each with one word per lane. A step 2 sum-group takes the next entry when it
+each with one word for each of lanes 0 and 1, which alone run step 2. A
+step 2 sum-group takes the next entry when it
 is allocated, which is in stream order, and fills it when its last term
 leaves the FMA. The oldest entry is handed to ``out_buf`` once it is full,
 word 0 before word 1.
@@ -202,13 +378,15 @@ started. ``res_last`` marks the last result of the quartet, and ``done``
 follows one cycle after it is taken. A new ``start`` is accepted in the
 cycle of ``done``.
 
-5. Unit ports
+6. Unit ports
 =============
 
 The ports of ``contract_ctl`` are listed below. All are synchronous to
 ``clk``. Bank index 0 of a packed bus is bank 2k and index 1 bank 2k+1 of
 the half owned by S3, which the crossbar selects, so the unit needs no set
-index.
+index. The lane buses have one entry for each of lanes 0 and 1, and one more
+for lane 2 with three lanes. Below three lanes the ket port of lane 2 is
+held low and its word is not read.
 
 ==================  =====  ====  ===================================================
 Port                Dir    Bits  Function
@@ -225,10 +403,16 @@ Port                Dir    Bits  Function
 ``ct_e_negate``     out    1     ket sign of the word
 ``ct_r_re``         out    2     R bank read per bank
 ``ct_r_row``        out    14    R bank row per bank, 7 bits each
-``ct_lane_bank``    out    2     bank of each lane's word
-``ct_lane_half``    out    2     half-row of each lane's word
+``ct_lane_bank``    out    2, 3  bank of each lane's word
+``ct_lane_half``    out    2, 3  half-row of each lane's word
+``ct_k_re``         out    1     ket E word read for lane 2
+``ct_k_row``        out    8     ket E buffer row for lane 2
+``ct_k_half``       out    1     word of the row for lane 2, 1 for bits 63:32
+``ct_k_negate``     out    1     ket sign of the lane 2 word
 ``ct_e_word``       in     32    E word, the cycle after the request
-``ct_lane_word``    in     64    R or W word of each lane, the cycle after
+``ct_k_word``       in     32    ket E word of lane 2, the cycle after
+``ct_lane_word``    in     64,   R or W word of each lane, the cycle after
+                           96
 ``ct_w_we``         out    2     W write per bank
 ``ct_w_row``        out    14    W row per bank
 ``ct_w_half``       out    2     written half-row per bank
@@ -245,10 +429,10 @@ and issues them to its FMA in the next cycle. It reports ``out_valid`` with
 the result and the tag four cycles later, for last terms only. The tag holds
 the W address of a step 1 sum or the reorder buffer entry of a step 2 sum.
 
-6. Crossbar
+7. Crossbar
 ===========
 
-6.1 Routing
+7.1 Routing
 -----------
 
 ``xbar`` connects the units to the wrapper ports of the four E buffers and
@@ -261,6 +445,7 @@ Port                    Granted to                             Condition
 ======================  =====================================  ==============================
 E buffer n              pair setup write                       ``ps_e_we`` and ``ps_e_buf`` = n
 E buffer n              S3 read                                ``s3_active``, n = 2 s3_set + side
+E buffer n              S3 read for lane 2 (three lanes)       ``s3_active``, n = 2 s3_set + 1
 R bank 2h+i, read       Hermite R port i                       ``s2_active``, h = ``s2_half``
 R bank 2h+i, read       S3 port i                              ``s3_active``, h = ``s3_set``
 R bank 2h+i, write      Hermite R port i                       ``s2_active``, h = ``s2_half``
@@ -271,22 +456,26 @@ Requests of a unit that does not own its window are dropped. The S3 W word
 is copied to both halves of the row, and the mask selects the half-row.
 ``hr_rdata`` returns the two banks of ``s2_half`` as registered one cycle
 earlier. ``ct_e_word`` is the selected half of the E row with the ket sign
-applied, and ``ct_lane_word`` holds for each lane the selected half of the
-selected bank row.
+applied, and ``ct_k_word`` the same for the ket port of lane 2.
+``ct_lane_word`` holds for each lane the selected half of the selected bank
+row. The crossbar takes the parameter ``LANES`` for the width of the lane
+buses and the ket port.
 
-6.2 Checks
+7.2 Checks
 ----------
 
 The crossbar asserts that the S2 and S3 windows never share an R half, that
 pair setup never writes the E set owned by S3, that Hermite R and S3 access
 the banks only while they own them, and that every R bank access, read or
-write, lies in its owner's half and uses a row below 96. These assertions
-cover review finding R6 in simulation.
+write, lies in its owner's half and uses a row below 96. With three lanes
+the rows of S3 must lie below 119, and the two E reads of S3 never both
+address the ket buffer. These assertions cover review finding R6 in
+simulation.
 
-7. Output buffer
+8. Output buffer
 ================
 
-7.1 Packing and ring
+8.1 Packing and ring
 --------------------
 
 ``out_buf`` packs results four to a row, the first in bits 31:0. The row is
@@ -301,7 +490,7 @@ while the ring is full, while the FIFO is full, during reset and in the
 first cycle after it. The FIFO fills only at quartet boundaries, so a full
 FIFO refuses the first result of the next quartet.
 
-7.2 Integral stream
+8.2 Integral stream
 -------------------
 
 The read side fetches the next row into the macro output and moves it into
@@ -328,7 +517,7 @@ A single-port macro returns the old row on a write, so its output holds a
 fetched row only until the next access of either kind. ``empty`` is high
 when the ring, the packing register and the output stage hold nothing.
 
-8. Verification
+9. Verification
 ===============
 
 ``model/contract.py`` is the reference. ``python3 -m model.contract`` checks
@@ -339,8 +528,8 @@ order.
 ``LANES`` 1, 2 and 3, each with ``contract_ctl``, ``xbar``, ``out_buf``, the
 real ``fp32_fma`` and behavioural memories. Stand-ins for pair setup and
 Hermite R load E set k and R half k through the crossbar while S3 runs on
-the other set, fill the rows of the R build with random words, and read
-R^(0) rows back. The vectors, written by ``tests/unit/gen_contract.py``,
+the other set, fill the remaining rows of the half with random words, and
+read R^(0) rows back. The vectors, written by ``tests/unit/gen_contract.py``,
 hold 87 quartets: the four of section 2.6, every shell combination, and two
 more (dd|dd) contracted with the sink stopped until the contraction is
 refused, which fills the ring. Every beat and its ``iout_last`` are compared
@@ -349,13 +538,36 @@ with ``python3 tests/unit/gen_contract.py DIR``, and the simulator runs the
 file list ``tests/unit/contract.f`` with top ``contract_tb`` and the plusarg
 ``+vectors=DIR``. The same files build with Verilator (``--binary --timing
 --assert``).
+
+Each harness also watches the W rows of the R banks of S3. A W buffer starts
+a new epoch with its first write after a read, and every read of one of its
+rows must find all words of the epoch's group written, members times
+targets, each counted once by bank, row and half-row (by row and half-row
+with three lanes). A read that comes early fails the run with the row, the
+buffer and the count of words written.
+
 Copies with a ket sign taken from two of the three term indices, with the
 step 2 wait for the W writes removed, and with the step 1 wait for step 2
 removed all fail, the last one by the W buffer assertion in
-``contract_ctl``.
+``contract_ctl``. For three lanes the copies below were run in the
+simulator on the vectors of seed 1, with the outcome listed.
 
-9. Size and timing
-==================
+============================================================  ==============================================
+Copy of ``contract_ctl``                                      Outcome
+============================================================  ==============================================
+lane 2 allocated beside a step 1 sum-group of lanes 0 and 1   assertions in ``contract_ctl`` and ``xbar``,
+                                                              no ``done``
+step 1 of lanes 0 and 1 allocated beside a lane 2 sum         assertions in ``contract_ctl`` and ``xbar``,
+                                                              result mismatch
+step 2 without the wait for the records of lane 2             W check (early read of buffer 0)
+step 2 pair reading W from the bank of its parity only        result mismatch
+W copy written to one bank only                               result mismatch
+W queue of four words                                         queue assertion, W check
+lane 2 without the wait for issuing step 2 sum-groups         passes (section 3.5)
+============================================================  ==============================================
+
+10. Size and timing
+===================
 
 The figures below are estimates from unit synthesis at SS, 0.63 V, 100 C
 with a 1100 ps clock, before placement.
@@ -366,10 +578,11 @@ Block                                       Cells   Slack
 ``contract_lane`` with ``fp32_fma``         3,644   3 ps
 ``contract_ctl``, LANES = 1, with lanes     6,406   4 ps
 ``contract_ctl``, LANES = 2, with lanes     10,842  7 ps
-``contract_ctl``, LANES = 3, with lanes     10,842  7 ps
 ``xbar``                                    1,571   30 ps
 ``out_buf``                                 1,414   1 ps
 ==========================================  ======  ==========
 
 The worst paths of the contraction lie inside ``fp32_fma``. Synthesis trades
-spare time for area, so small slacks are expected.
+spare time for area, so small slacks are expected. Three lanes were not
+synthesized as a unit. The whole block grows by 5,431 cells from two lanes
+to three (specification, section 10).

@@ -82,7 +82,9 @@ Five changes are made to the grid after it is built:
   cuts, an M5 pad on a track inside the rail, two V5 cuts) to every M6
   strap of its net that crosses it: 1,736 stacks, and no rail without one.
 * Over the row bus pins, the band's M6 straps stop 4 um short of both die
-  edges.
+  edges, and those 4 um of the band hold no cells (a placement blockage
+  beside the row end caps). Row bus input buffers placed there drew their
+  current along the M2 rails and raised the VSS drop to 2.50% (signoff-04).
 * A via that lies inside a larger via of the same net is removed.
 * Each grid's M9 straps end at its own domain's edge, so VSS would pass
   between the region and the band on the M7 straps alone. An M8 VSS strap
