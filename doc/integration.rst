@@ -78,7 +78,146 @@ that the block's timing models state.
 5. Hand-off views
 =================
 
-The hand-off set is the GDS, the LEF abstract, a Liberty timing model per
-mode and corner, the final netlist, SPEF, the SDC (``flow/constraints``),
-the UPF (``flow/eri_engine.upf``) and the pin order above. The views are
-written by the layout flow; the routed views are open (see the README).
+The block is handed to chip integration as the set of views below.
+``make handoff-views`` writes them from the final routed database
+(``6_final.odb`` of the layout flow) into ``build/final`` (``HANDOFF_DIR``),
+and ``make check-views`` checks them. No view is kept in the repository.
+Each timing view comes from a router session of its own for one corner and
+one mode, with the parasitics extracted from the same database and the
+constraints of ``flow/constraints/eri_engine.sdc`` without their
+``set_driving_cell`` lines, which name a cell of the slow library.
+
+The files and their sources are listed in the table below, where MODE is
+``func_on``, ``func_off`` or ``shift``.
+
+=============  ===========================  ============================================
+View           File                         Made from
+=============  ===========================  ============================================
+Layout         ``eri_engine.gds``           the flow's merged GDS (``6_final.gds``)
+Netlist        ``eri_engine.v``             the flow's final netlist (``6_final.v``)
+Parasitics     ``eri_engine_ss.spef``,      extraction of ``6_final.odb`` with the kit's
+               ``eri_engine_ff.spef``       rules, which hold one model, so both files
+                                            carry the same RC
+Power intent   ``eri_engine.upf``           ``flow/eri_engine.upf``
+Abstract       ``eri_engine.lef``           ``6_final.odb``
+Timing model   ``eri_engine_MODE_ss.lib``,  ``6_final.odb`` with the corner's SPEF and
+               ``eri_engine_MODE_ff.lib``   Liberty files, one session a corner and mode
+Constraints    ``eri_engine_MODE.sdc``      the same sessions, port delays as numbers
+Pin order      ``eri_engine_pins.txt``      ``6_final.odb``
+=============  ===========================  ============================================
+
+5.1 Abstract and pin order
+--------------------------
+
+The abstract is 262.44 um by 131.22 um. Every signal pin is one shape on
+the die edge: the row bus on M4 and M6 at the west and east edges as
+section 1 gives it, the quartet and integral streams with ``core_clk`` on
+M5 at the south edge, and the APB, power handshake, test and scan pins with
+``row_clk`` and ``apb_clk`` on M5 at the north edge. The supply pins
+``VDD_AON``, ``VDD_ERI`` and ``VSS`` are the nets' M9 straps (98, 32 and 163
+shapes), on which the bumps of section 2 land. M1 to M8 are obstructed over
+the whole block, and M9 is free between the straps.
+
+The pin order file lists every port with its edge, layer, direction and
+centre. The west edge comes first, then north, east and south, and each
+edge is listed in rising coordinate, so that line k of the west edge meets
+line k of the east edge of the next engine in the row.
+
+5.2 Timing models and constraints
+---------------------------------
+
+Each model is one cell, ``eri_engine``, with the setup and hold of every
+input, the clock-to-output arcs of every output and the insertion delay of
+the three clocks inside the block. The SDC of a mode holds the mode's
+clocks, case analysis, exceptions, loads and derates, sources no file and
+gives every port delay from the clock port. Its late delays (``-max``)
+include the clock's arrival at the reference register at SS and its early
+delays (``-min``) the arrival at FF, so the SDC is meant for setup at SS and
+hold at FF. The maximum delays between ``apb_clk`` and ``core_clk`` ignore
+clock latency, so each has a twin for the ports whose delays were shifted,
+shifted by the same arrival.
+
+A top that uses the models must note four points:
+
+- The models' delay arcs carry no on-chip variation, while their setup and
+  hold values carry the block's own. The model cell must be timed with the
+  block's derates (0.95 early, 1.05 late), as the SDC does. Without them
+  the clock-to-output arcs come out about 5% short.
+- On the crossings from ``apb_clk`` to the ``core_clk`` outputs (the clamp
+  release to ``qin_ready``, ``iout_*`` and the core scan outputs), the
+  block's constraints ignore clock latency and a model cannot. The models
+  count the ``apb_clk`` insertion delay there and are up to 66.4 ps
+  pessimistic at SS (signoff-05).
+- The SDC counts output delays from the clock port, not from a register, so
+  it takes no clock reconvergence credit. Against the project constraints
+  its outputs are up to 27.2 ps pessimistic (setup at SS, signoff-05);
+  its inputs agree within 0.5 ps.
+- Each model declares a maximum capacitance of 10 fF on every output, the
+  largest load of the constraints, and its arcs are written at that limit.
+  ``scan_out[8]`` to ``[10]`` share their nets with logic inside the block,
+  so a larger load there slows paths inside the block that the model does
+  not show; at the driver's library limit (184 fF) the setup of
+  ``apb_penable`` was 9.4 ps longer.
+
+The worst slack at the ports of each interface in the ``func_on`` models is
+given in the table below, in ps, under the project constraints with each
+model in place of the block and, after the slash, for flat timing of the
+routed block. The figures come from ``make check-views`` in signoff-05; the
+models agree with flat timing within 4.9 ps at every port (the scan
+outputs), and within 1.1 ps at all others.
+
+================  ===========  ===========  ==============  ==============
+Interface         Setup, SS    Hold, FF     Clock to        Clock to
+                                            output, SS      output, FF
+================  ===========  ===========  ==============  ==============
+Row bus           49.4/49.4    84.6/84.6    387.6/387.9     142.5/142.6
+Quartet stream    151.7/151.6  162.2/162.2  818.1/817.3     281.1/281.2
+Integral stream   238.0/238.0  167.3/167.3  708.0/707.2     263.7/263.9
+APB and power     808.9/808.9  20.5/20.5    322.0/321.9     103.8/103.8
+Scan              353.9/353.9  168.4/168.4  772.7/772.0     85.7/86.0
+================  ===========  ===========  ==============  ==============
+
+The clock-to-output columns give the slack of the latest output at SS and
+of the earliest output at FF.
+
+In ``func_off`` the clamped outputs (``qin_ready`` and ``iout_*``) have no
+arcs. The ``shift`` models give the same port figures with 10 ns clocks.
+
+5.3 Figures that rest on the memories' typical views
+----------------------------------------------------
+
+The memories have one typical Liberty view, read at both corners with a
+derate of 0.90 early and 1.10 late. Of the ports, only ``iout_ready``
+reaches them, at the output buffers' address and chip enable pins, so its
+setup in the models can rest on a memory's typical view (on route-12 it
+did in the FF models, 168.0 ps, set by the path into the address of
+``u_eri.u_obuf0``). Its hold is set by flip-flops at both corners. No
+output path starts at a memory.
+
+5.4 Checks
+----------
+
+``make check-views`` (``tests/handoff/check_views.py``) fails if any of the
+checks below fails or cannot be made.
+
+=====  ===========================================================================
+Check  Passes when
+=====  ===========================================================================
+a      the abstract's signal pins equal the final netlist's ports in name and
+       direction, each is one shape on the die edge, the three supply pins lie
+       on M9 alone, and the router reads the abstract without a message
+b      every row bus bit sits on the west and east edges at the same height and
+       on the same layer (M4 for even bits, M6 for odd), in the same order
+c      within each clock, every model's slack at every port of the row bus,
+       the streams, APB and scan equals flat timing of the routed database
+       with the same SDC within 5 ps, and with the crossings no port is more
+       than 5 ps optimistic
+d      the pin order file lists every pin of the abstract with its edge, layer
+       and centre, in the order stated in its header
+e      each SDC sources nothing, holds no reference pin or driving cell, and
+       reads in a plain timer with both corners' Liberty files, the netlist
+       and both SPEF files without a message
+f      with each SDC, setup at SS and hold at FF equal those of the project
+       constraints at every input within 0.5 ps, and no output is more than
+       0.5 ps optimistic
+=====  ===========================================================================

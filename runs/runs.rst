@@ -31,6 +31,15 @@ route-05     final, GDS        +40.7            0         +10.3      40 edges   
 route-06     final, GDS        +31.3            0         +9.1       29 edges    0           9,197 um2, 56.6%
 route-07     final, GDS        not read         not read  not read   not read    0           three grids, drop only
 route-08     final, GDS        +42.8            0         +9.6       18 edges    0           9,232 um2, 56.7%
+route-09     global route      not read         not read  not read   stopped     not run     kit abstracts, no access
+route-10     detailed route    not read         not read  not read   not read    0           escape wires, 276 markers
+route-11     final, GDS        +34.0            0         +9.1       14 edges    0           9,154 um2, 56.5%
+route-12     final, GDS        +36.8 (flow)     0         not read   11 edges    0           9,168 um2, 56.0%
+route-13     final, GDS        +43              0         +8         11 edges    0           9,168 um2, 56.0%
+route-14     final, GDS        not read         not read  not read   not read    0           VIA45 below the pins
+route-15     final, GDS        +59.9            0         +5.4       not read    0           9,237 um2, 56.2%
+route-16     final, ECO, GDS   +34.2 (flow)     0         +13.2 (flow) not read  0           2,849 hold buffers
+route-17     final, GDS        +65.1            0         +7.5       not read    0           9,188 um2, 56.6%
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================
 
 Whole sign-off runs have records of their own:
@@ -40,4 +49,7 @@ Run          Layout     Verdict
 ===========  =========  ==================================================
 signoff-01   route-06   SIGNOFF FAIL: 26 passed; gatesim, ir, record failed
 signoff-02   route-08   SIGNOFF PASS: 28 passed, 6 not applicable
+signoff-03   route-13   SIGNOFF FAIL: 27 passed; drc failed (M4.W.5)
+signoff-04   route-15   SIGNOFF FAIL: 26 passed; ir failed; drc open
+signoff-05   route-17   SIGNOFF OPEN: 27 passed; drc open (pending)
 ===========  =========  ==================================================

@@ -3,17 +3,17 @@ eri_engine,bench_lanes,1
 eri_engine,bench_peak_end_ns,113625
 eri_engine,bench_peak_start_ns,24567
 eri_engine,bench_pppp_cycles,652
-eri_engine,cell_area_um2,9232.35
+eri_engine,cell_area_um2,9188
 eri_engine,core_area_um2,34437.4
 eri_engine,die_area_um2,34437.4
 eri_engine,excepted_endpoints,1282
 eri_engine,exceptions,15
-eri_engine,hold_slack_ns,0.00958
+eri_engine,hold_slack_ns,0.007462
 eri_engine,max_delays_ns,12.25
 eri_engine,period_ns,1.25
-eri_engine,power_mw,71.0122
+eri_engine,power_mw,70.6743
 eri_engine,pppp_cycles_at_two_lanes,326
-eri_engine,setup_slack_ns,0.042807
-eri_engine,synth_cells,55438
+eri_engine,setup_slack_ns,0.065128
+eri_engine,synth_cells,55456
 eri_engine,timed_endpoints,67599
-eri_engine,wire_length_um,587875
+eri_engine,wire_length_um,568262
