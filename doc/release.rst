@@ -40,7 +40,9 @@ File                                View
 The limits below hold for this release. Each is listed in the README with
 the run that shows it.
 
-* The block is not signed off. Sign-off's DRC finds the Boys table's escape
+* The block is not signed off. ``signoff run --release`` on the build of
+  the release commit ends in SIGNOFF FAIL with drc as the only failed check
+  (28 passed). Sign-off's DRC finds the Boys table's escape
   vias under the deck's M4 horizontal width (rule M4.W.5), an item of
   ``signoff/pending``: the table lies on its side, and the kit's abstract
   leaves no marker-free access to its pins. The router's own rule check
