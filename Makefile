@@ -89,12 +89,13 @@ check-place:
 # Unit tests and the model
 # ==========================================================================
 UNIT_TESTS  = fp32_fma pair_setup qin_unpack boys hermite_r contract aon mbist core_control core_bist
-UNIT_DIR    = $(BUILD_DIR)/unit
+UNIT_DIR   ?= $(BUILD_DIR)/unit
+UNIT_SRC   ?= .
 
 .PHONY: unit model-check
 unit:
 	@mkdir -p $(UNIT_DIR)
-	@failed=""; for name in $(UNIT_TESTS); do \
+	@cd $(UNIT_SRC) && failed=""; for name in $(UNIT_TESTS); do \
 	  if [ -f tests/unit/gen_$$name.py ]; then \
 	    python3 tests/unit/gen_$$name.py $(UNIT_DIR)/$$name > $(UNIT_DIR)/$$name.gen.log 2>&1 || failed="$$failed $$name"; \
 	  fi; \
@@ -357,7 +358,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff check-final check-spares hold-classes
+.PHONY: signoff signoff-release check-final check-spares hold-classes
 # Utilization, SLVT share and clock insertion delay of the routed block
 check-final:
 	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final
@@ -371,8 +372,27 @@ hold-classes:
 	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
 
 # Every part runs whatever the others give; the target fails if any part
-# fails. SIGNOFF OPEN (every miss on the pending list) exits 0.
-signoff: handoff
+# fails. SIGNOFF OPEN (every miss on the pending list) exits 0. The
+# released block and ECO 1 are signed off side by side once both layouts
+# are built, each part with a log of its own.
+SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
+
+signoff: handoff eco1-final eco1-synth eco1-src
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco1 > $(SIGNOFF_LOGS)/eco1.log 2>&1 & eco1=$$!; \
+	failed=""; \
+	wait $$release || failed="$$failed release"; \
+	wait $$eco1 || failed="$$failed eco1"; \
+	for part in release eco1; do \
+	  echo "==== $$part ($(SIGNOFF_LOGS)/$$part.log)"; \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|failed:)|^ +(fail|error|open|note)" $(SIGNOFF_LOGS)/$$part.log; \
+	done; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+signoff-release:
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) check-place PLACED_ODB=$(FINAL_ODB) || failed="$$failed check-place"; \
@@ -383,4 +403,128 @@ signoff: handoff
 	$(MAKE) handoff-views || failed="$$failed handoff-views"; \
 	$(MAKE) check-views || failed="$$failed check-views"; \
 	$(MAKE) hold-classes || failed="$$failed hold-classes"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# ==========================================================================
+# ECO 1: sources
+# ==========================================================================
+# The change is kept as patches. A copy of the released sources in the
+# build folder takes them, so rtl/ and tb/ stay as released and the
+# release 1.0 layout still builds from them.
+ECO1_DIR      = $(BUILD_DIR)/eco1
+ECO1_SRC      = $(ECO1_DIR)/src
+ECO1_PATCHES  = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED   = rtl tb sim model tests
+ECO1_APPLIED  = $(ECO1_SRC)/applied.txt
+STAGE_eco1src = $(ECO1_PATCHES) $(sort $(shell find $(ECO1_COPIED) -type f -not -name '*.pyc'))
+
+.PHONY: eco1-src eco1-unit
+eco1-src: $(ECO1_APPLIED)
+
+$(ECO1_APPLIED): $(STAMP_DIR)/eco1src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	  echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+
+eco1-unit: $(ECO1_APPLIED)
+	$(MAKE) --no-print-directory unit UNIT_SRC=$(ECO1_SRC) UNIT_DIR=$(ECO1_DIR)/unit
+
+# ==========================================================================
+# ECO 1: synthesis of the patched RTL
+# ==========================================================================
+# The equivalence reference of the ECO netlist. It is never laid out.
+ECO1_NETLIST = $(ECO1_DIR)/synth/eri_engine.v
+ECO1_RTL     = $(addprefix $(ECO1_SRC)/,$(RTL))
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_APPLIED)
+	mkdir -p $(ECO1_DIR)
+	$(SYNTH_CMD) $(ECO1_DIR)/synth $(LANES) $(ECO1_RTL) > $(ECO1_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(ECO1_DIR)/synth.log; exit 1)
+
+# ==========================================================================
+# ECO 1: metal-only change on the release 1.0 layout
+# ==========================================================================
+# The stage starts from the released final database and writes its result
+# as the fill stage of a flow variant of its own, whose final report and
+# GDS merge are the flow's own steps.
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/eri_engine/eco1
+ECO1_REPORTS = $(FLOW_WORK)/reports/asap7/eri_engine/eco1
+ECO1_FLOW    = $(FLOW_CMD) FLOW_VARIANT=eco1
+ECO1_FINAL   = $(ECO1_DIR)/final
+STAGE_eco1   = $(FLOW_SETTINGS) $(addprefix flow/scripts/,eco1.tcl boys_access.tcl final.tcl)
+
+.PHONY: eco1 eco1-final
+eco1: $(ECO1_RESULTS)/6_1_fill.odb
+eco1-final: $(ECO1_FINAL)/eri_engine.def
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(STAMP_DIR)/eco1.sha
+	mkdir -p $(ECO1_RESULTS)
+	ECO1_START_DB=$(FLOW_RESULTS)/6_final.odb \
+	  $(ECO1_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1
+	test -f $@
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ECO1_FLOW) do-6_final.sdc do-6_report do-gds
+
+# The final DEF may differ from the released one only in the nets that the
+# stage lists as touched.
+$(ECO1_FINAL)/eri_engine.def: $(ECO1_RESULTS)/6_final.gds
+	python3 tests/eco/compare_layouts.py $(FLOW_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.def \
+	  --touched $$(cat $(ECO1_REPORTS)/eco1_nets.txt) | tee $(ECO1_REPORTS)/compare_layouts.txt
+	mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/eri_engine.def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/eri_engine.gds
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FINAL)/eri_engine.v
+
+# ==========================================================================
+# ECO 1: own checks and hand-off views on the ECO database
+# ==========================================================================
+ECO1_ODB     = $(ECO1_RESULTS)/6_final.odb
+ECO1_CHECKS  = $(ECO1_DIR)/checks
+ECO1_SPARES  = $(PROJECT_DIR)/eco/eco1/spares_used.txt
+
+.PHONY: eco1-check-spares eco1-check-place eco1-netlist eco1-handoff-views eco1-check-views
+eco1-check-spares:
+	SPARES_USED=$(ECO1_SPARES) $(ECO1_FLOW) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
+
+eco1-check-place:
+	$(MAKE) --no-print-directory check-place PLACED_ODB=$(ECO1_ODB) CHECK_DIR=$(ECO1_CHECKS)
+
+# The scan chains are those of release 1.0, so the chain report is its own.
+eco1-netlist:
+	$(MAKE) --no-print-directory netlist NETLIST_DB=$(ECO1_ODB) NETLIST_DIR=$(ECO1_DIR)/netlist
+
+eco1-handoff-views:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO1_FINAL) HANDOFF_RESULTS=$(ECO1_RESULTS)
+
+eco1-check-views:
+	$(MAKE) --no-print-directory check-views HANDOFF_DIR=$(ECO1_FINAL) HANDOFF_DB=$(ECO1_ODB) \
+	  VIEWS_WORK=$(ECO1_CHECKS)/views
+
+# ==========================================================================
+# ECO 1: sign-off
+# ==========================================================================
+ECO1_CONFIG = signoff/eri_engine_eco1.toml
+
+.PHONY: signoff-eco1
+signoff-eco1: eco1-final eco1-synth
+	@failed=""; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/eco1 || failed="$$failed signoff"; \
+	$(MAKE) eco1-unit || failed="$$failed eco1-unit"; \
+	$(MAKE) eco1-check-spares || failed="$$failed eco1-check-spares"; \
+	$(MAKE) eco1-check-place || failed="$$failed eco1-check-place"; \
+	$(MAKE) eco1-netlist || failed="$$failed eco1-netlist"; \
+	$(MAKE) eco1-handoff-views || failed="$$failed eco1-handoff-views"; \
+	$(MAKE) eco1-check-views || failed="$$failed eco1-check-views"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }

@@ -18,6 +18,33 @@ if {$spares_db eq "" || ![file exists $spares_db]} {
 }
 read_db $spares_db
 
+# Spares that an ECO has taken: cell, pin and the pin of another cell that
+# must share its net. Pins of a used spare that are not listed stay on
+# their tie nets.
+set used_pins [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file exists $::env(SPARES_USED)]} {
+        puts [format "%-4s  %-14s %s" FAIL inputs "no list of used spares at '$::env(SPARES_USED)'"]
+        exit 1
+    }
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "#*" $line]} continue
+        if {[llength $line] != 3} {
+            puts [format "%-4s  %-14s %s" FAIL inputs "unread line in $::env(SPARES_USED): $line"]
+            exit 1
+        }
+        lassign $line cell pin joined
+        dict set used_pins $cell $pin $joined
+    }
+    close $handle
+    if {[dict size $used_pins] == 0} {
+        puts [format "%-4s  %-14s %s" FAIL inputs "$::env(SPARES_USED) lists no spare"]
+        exit 1
+    }
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -171,6 +198,7 @@ check "spare ties" {
         if {![dict exists $found $name]} continue
         set inst [dict get $found $name]
         foreach {pin level} $plan_pins($role) {
+            if {[dict exists $used_pins $name $pin]} continue
             set iterm [$inst findITerm $pin]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
@@ -195,6 +223,49 @@ check "spare ties" {
         }
     }
     list [expr {[llength $wrong] == 0 && $tied > 0}] "$tied inputs on their tie cells[first $wrong]"
+}
+
+# ==========================================================================
+# Used spares
+# ==========================================================================
+# Each listed pin shares its net with the named pin, the outputs of every
+# other spare stay unconnected, and each used cell is one of the spares.
+if {[dict size $used_pins] > 0} {
+    check "spare uses" {
+        set wrong {}
+        set joined 0
+        dict for {name pins} $used_pins {
+            if {![dict exists $found $name]} {
+                lappend wrong "$name is no spare"
+                continue
+            }
+            set inst [dict get $found $name]
+            dict for {pin other} $pins {
+                set iterm [$inst findITerm $pin]
+                lassign [split $other /] other_cell other_pin
+                set other_inst [$block findInst $other_cell]
+                set other_iterm [expr {$other_inst eq "NULL" ? "NULL" : [$other_inst findITerm $other_pin]}]
+                if {$iterm eq "NULL" || $other_iterm eq "NULL"} {
+                    lappend wrong "$name/$pin or $other not found"
+                } elseif {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other_iterm getNet]} {
+                    lappend wrong "$name/$pin not joined to $other"
+                } else {
+                    incr joined
+                }
+            }
+        }
+        foreach {name prefix role} $expected {
+            if {![dict exists $found $name] || [dict exists $used_pins $name]} continue
+            foreach iterm [[dict get $found $name] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                    && ![string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+                    lappend wrong "unused $name drives [[$iterm getNet] getName]"
+                }
+            }
+        }
+        list [expr {[llength $wrong] == 0 && $joined > 0}] \
+            "$joined pins of [dict size $used_pins] used spares on their nets[first $wrong]"
+    }
 }
 
 # ==========================================================================
