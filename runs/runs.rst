@@ -13,7 +13,12 @@ placement repair step of the flow. Runs before routing have no overflow or
 DRC figure. From the clock trees on, clocks are propagated, and the slacks
 of routed runs are sign-off's worst over the three modes (setup at the slow
 corner, hold at the fast one). Overflow counts the gcell edges over the
-derated capacity, and DRC the router's own markers.
+derated capacity. DRC is the violation count that detailed routing
+reports at its end (``5_route_drc.rpt``). It is not the router's own rule
+check of the final database (``drt::check_drc``): from route-13 to route-17
+that check reports 92 RightWayOnGridOnly markers, one at each Boys table
+escape-via pad (route-13), and route-10 and route-14 list its counts in
+their records. The deck's own markers are in the sign-off records.
 
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================
 Run          Stage reached     Core WNS (ps)    TNS (ps)  Hold (ps)  Overflow    DRC         Area (cells, util.)

@@ -10,7 +10,7 @@ file, the power controller and the output clamps.
 
 ![routed block](doc/images/routed.png)
 
-The picture shows the routed block of signoff-04 (262.44 x 131.22 um,
+The picture shows the routed block of signoff-05, commit `ff364bc` (262.44 x 131.22 um,
 `make picture-routed`): the always-on band along the north edge, the Boys
 table on its side under it, the four E buffers at the west, the R banks
 around the crossbar and the output buffer at the east end. The placement
@@ -22,7 +22,7 @@ picture is `doc/images/placement.png`, the band's M6 congestion map
 **Release 1.0** is declared at commit `ff364bc`, the commit that signoff-05
 and the release run built; later commits change documents only (contents
 and known limits in `doc/release.rst`). The block is **not signed off**: the whole
-sign-off run signoff-04, from a clean checkout of commit `ff364bc`, ends
+sign-off run signoff-05, from a clean checkout of commit `ff364bc`, ends
 in **SIGNOFF OPEN (27 passed, drc open, 6 not applicable)**. One item is open, in `signoff/pending`: the DRC deck
 finds the Boys table's escape vias under its M4 horizontal width (rule
 M4.W.5, 12 markers in the sampled windows). The table lies on its
@@ -40,7 +40,7 @@ the lanes that are built (`f088235`, review row M5), and
 section 5 of `doc/design_review.rst`). At one lane the equivalence check
 proves the RTL equal to the synthesized netlist of `ef0602d`.
 
-The figures below come from signoff-04 (`make signoff SIGNOFF_RECORD=--record
+The figures below come from signoff-05 (`make signoff SIGNOFF_RECORD=--record
 SIGNOFF_JOBS=8` on a clean checkout of commit `ff364bc`) unless a row
 names another run. Records are in `runs/`.
 
