@@ -114,11 +114,11 @@ model-check:
 SIGNOFF_CONFIG = signoff/eri_engine.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
-.PHONY: signoff-ci ci
+.PHONY: signoff-ci signoff-ci-eco1 ci
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/ci
 
-ci: model-check unit signoff-ci place check-place check-floorplan equiv early
+ci: model-check unit signoff-ci place check-place check-floorplan equiv early eco1-unit signoff-ci-eco1
 
 # ==========================================================================
 # Placed design: floorplan check, picture and early sign-off
@@ -434,6 +434,10 @@ $(ECO1_APPLIED): $(STAMP_DIR)/eco1src.sha
 eco1-unit: $(ECO1_APPLIED)
 	$(MAKE) --no-print-directory unit UNIT_SRC=$(ECO1_SRC) UNIT_DIR=$(ECO1_DIR)/unit
 
+# The patched copy's design and bench, in CI
+signoff-ci-eco1: $(ECO1_APPLIED)
+	signoff run signoff/eri_engine_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/ci-eco1
+
 # ==========================================================================
 # ECO 1: synthesis of the patched RTL
 # ==========================================================================
@@ -527,4 +531,32 @@ signoff-eco1: eco1-final eco1-synth
 	$(MAKE) eco1-netlist || failed="$$failed eco1-netlist"; \
 	$(MAKE) eco1-handoff-views || failed="$$failed eco1-handoff-views"; \
 	$(MAKE) eco1-check-views || failed="$$failed eco1-check-views"; \
+	$(MAKE) eco1-paths || failed="$$failed eco1-paths"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# Slack of the paths through the two spare gates, by mode and corner, on
+# the hand-off parasitics of the ECO database
+ECO1_THROUGH = error u_eri.u_spare_17.oa22/Y released u_eri.u_spare_17.ao22/A1
+
+.PHONY: eco1-paths
+eco1-paths:
+	@mkdir -p $(ECO1_CHECKS)
+	@for mode in func_on func_off shift; do for corner in ss ff; do \
+	  libs="$(HANDOFF_LIBS_ss)"; [ $$corner = ss ] || libs="$(HANDOFF_LIBS_ff)"; \
+	  PATHS_DB=$(ECO1_ODB) PATHS_SDC=$(SDC) PATHS_DIR=$(ECO1_FINAL) PATHS_MODE=$$mode \
+	    PATHS_CORNER=$$corner PATHS_LIBS="$$libs" PATHS_THROUGH="$(ECO1_THROUGH)" \
+	    $(HANDOFF_CMD) tests/eco/path_slack.tcl > $(ECO1_CHECKS)/paths_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	cat $(ECO1_CHECKS)/paths_*.log | grep -E "^(SLACK|FAIL)" | tee $(ECO1_CHECKS)/paths.txt; \
+	! grep -q "^FAIL" $(ECO1_CHECKS)/paths.txt && [ $$(grep -c "^SLACK" $(ECO1_CHECKS)/paths.txt) -eq 18 ]
+
+# The touched nets around the spare cluster, on the released placement
+ECO1_PICTURE = doc/images/eco1.png
+
+.PHONY: eco1-picture
+eco1-picture:
+	mkdir -p $(dir $(ECO1_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FINAL)/eri_engine.def PICTURE_FILE=$(PROJECT_DIR)/$(ECO1_PICTURE) \
+	  PICTURE_AREA="112 74 138 90" PICTURE_NETS_FILE=$(ECO1_REPORTS)/eco1_nets.txt \
+	  $(ECO1_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_eco1

@@ -11,6 +11,22 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
+# A close view of some nets: every other signal wire is dropped from the
+# session, and the picture is cut to PICTURE_AREA (um).
+if {[info exists ::env(PICTURE_NETS_FILE)]} {
+    set handle [open $::env(PICTURE_NETS_FILE)]
+    set shown [split [string trim [read $handle]] \n]
+    close $handle
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getName] in $shown || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+
 set options {}
 foreach {control visible} {
     "Nets/Power"                 false
@@ -23,4 +39,4 @@ foreach {control visible} {
 } {
     lappend options -display_option [list $control $visible]
 }
-save_image -width 1400 {*}$options $::env(PICTURE_FILE)
+save_image -width 1400 {*}$area {*}$options $::env(PICTURE_FILE)
