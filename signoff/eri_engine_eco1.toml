@@ -173,3 +173,26 @@ reason = "held while xack is high; the APB slave samples them only after the syn
 scheme = "static"
 from   = ["u_aon.u_pwr.clamp_release"]
 reason = "the clamp enable changes only after the drain, when every clamped output is already zero, and before any transfer after power-up"
+
+# ==========================================================================
+# Faults of the new clear term
+# ==========================================================================
+# Each drops part of the term from the patched copy. The bench's
+# ecc_restart run sees the whole term or the hold on ECC_STATUS bit 1
+# missing; the error pulse alone only moves the clear by one cycle, which
+# the datapath control unit test checks.
+[[fault]]
+name  = "eco1_clear_term_dropped"
+build = "make eco1-src && cp rtl/core_regs.v build/eco1/src/rtl/core_regs.v"
+fails = "bench"
+
+[[fault]]
+name  = "eco1_seen_term_dropped"
+build = "make eco1-src && sed -i 's/= uncorrectable_event | uncorrectable_seen;/= uncorrectable_event;/' build/eco1/src/rtl/core_regs.v && grep -q 'table_closed = uncorrectable_event;' build/eco1/src/rtl/core_regs.v"
+fails = "bench"
+
+[[fault]]
+name    = "eco1_event_term_dropped"
+build   = "make eco1-src && sed -i 's/= uncorrectable_event | uncorrectable_seen;/= uncorrectable_seen;/' build/eco1/src/rtl/core_regs.v && grep -q 'table_closed = uncorrectable_seen;' build/eco1/src/rtl/core_regs.v"
+command = "make eco1-unit"
+says    = "FAIL  unit core_control"
