@@ -164,14 +164,16 @@ Offset   Name            Access  Fields
                                  4 pwr_req, 5 pwr_ack
 0x100    CONFIG          RO      1:0 contraction lanes built (1 to 3, the value
                                  of ``CONTRACTION_LANES``), 9:8 largest shell (2)
-0x104    CTRL            RW      0 ENABLE, 1 TABLE_VALID
+0x104    CTRL            RW      0 ENABLE, 1 TABLE_VALID (cleared by an uncorrectable
+                                 error)
 0x108    STATUS          RO      0 idle, 1 BIST busy, 2 table valid, 3 enabled,
                                  4 intake open, 5 stop requested
 0x10C    TABLE_ADDR      RW      10:0 table word index
 0x110    TABLE_DATA      WO      31:0 FP32 table value
 0x114    TABLE_CHECK     RW      6:0 check bits for raw writes, 8 RAW
-0x118    ECC_STATUS      RW1C    0 corrected error seen, 1 uncorrectable error seen,
-                                 15:8 corrected error count (saturating)
+0x118    ECC_STATUS      RW1C    0 corrected error seen, 1 uncorrectable error seen
+                                 (holds TABLE_VALID clear), 15:8 corrected error
+                                 count (saturating)
 0x11C    QUARTETS        RO      31:0 quartets completed since reset (wrapping)
 0x120    BIST_CTRL       RW      0 START (reads 0), 26:16 macro mask, 31 inject a
                                  fault
@@ -189,9 +191,14 @@ The fields behave as follows.
   unpacker has room. Clearing ENABLE closes the intake after the quartet in
   progress, and the quartets already taken still finish.
 - TABLE_VALID is set by software after it has loaded the Boys table. It is
-  cleared by the datapath reset and by a BIST start.
+  cleared by the datapath reset, by a BIST start and by an uncorrectable
+  Boys table error, in the cycle in which that error sets ECC_STATUS bit 1.
+  It can't be set while ECC_STATUS bit 1 is set.
 - The engine is stopped when ENABLE is clear, and idle when no partial
   descriptor is held, no quartet is in flight and the output ring is empty.
+- ECC_STATUS bit 0 is set when a Boys table read corrects a single error,
+  and bit 1 when a read finds an uncorrectable one. Writing a one clears a
+  bit. A corrected error changes nothing else.
 - TABLE_DATA writes the value at TABLE_ADDR with its seven Hsiao check bits
   and then increments TABLE_ADDR. With RAW set the check bits come from
   TABLE_CHECK instead, so that single and double errors can be stored on
@@ -218,7 +225,58 @@ CTRL write clearing ENABLE during a quartet      accepted, the quartet finishes
 Datapath access while power state is not ON      ``apb_pslverr``, no effect
 ECC_STATUS clear and an error in the same cycle  the error is recorded
 QUARTETS read during traffic                     value at the read, order free
+CTRL write setting TABLE_VALID while             completes without ``apb_pslverr``, ENABLE is
+ECC_STATUS bit 1 is set                          written, TABLE_VALID stays clear
+CTRL write setting TABLE_VALID in the cycle of   completes without ``apb_pslverr``, ENABLE is
+an uncorrectable error                           written, TABLE_VALID stays clear
+Uncorrectable error during traffic               TABLE_VALID clears, the intake closes one
+                                                 cycle later, a quartet whose first beat was
+                                                 taken completes, the quartets taken finish
+                                                 and their results leave
 ===============================================  ==============================================
+
+A CTRL write setting either bit while BIST is busy still gets
+``apb_pslverr``, whatever ECC_STATUS holds. The last three rows hold from
+release 1.1 (section 6.1).
+
+6.1 Uncorrectable table errors
+------------------------------
+
+From release 1.1 an uncorrectable error in a Boys table read closes the
+intake, and no quartet is taken until software has reloaded the table and
+set TABLE_VALID again. Release 1.0 only sets ECC_STATUS bit 1 and goes on
+taking quartets. The register map, the reset values and the port list are
+the same in both releases.
+
+The intake can therefore close in the middle of a batch, with the quartet
+source holding a beat that is never taken. While a batch is outstanding,
+software must poll STATUS bit 4 (intake open) or ECC_STATUS bit 1 at a
+bounded interval, because a batch whose intake has closed never ends. On a
+closure, software handles the batch as follows.
+
+- The source offers the rest of a quartet whose first beat was taken, and
+  the engine takes it. The source then stops and is emptied of the beats
+  that it holds. It may withdraw ``qin_valid`` without a transfer here,
+  the one exception to the rule of section 1, because ``qin_ready`` stays
+  low until TABLE_VALID is set again.
+- The integral sink goes on taking results until STATUS shows idle.
+- Every result of the batch is discarded, because the stream carries no
+  mark that separates the results computed on the damaged word from the
+  others.
+
+The engine is then restarted as after power-up:
+
+1. Clear ENABLE.
+2. Reload the Boys table.
+3. Clear ECC_STATUS bit 1.
+4. Set TABLE_VALID and ENABLE.
+5. Send the batch again from its start.
+
+An uncorrectable error read during the drain before power-off is lost in
+both releases, because ECC_STATUS answers ``apb_pslverr`` in STOPPING
+(section 7) and the datapath reset that follows the drain clears it.
+Software therefore reads ECC_STATUS after the last result of a batch and
+before it lowers ``pwr_req``.
 
 7. Power sequence
 =================
