@@ -560,3 +560,19 @@ eco1-picture:
 	  PICTURE_AREA="112 74 138 90" PICTURE_NETS_FILE=$(ECO1_REPORTS)/eco1_nets.txt \
 	  $(ECO1_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_eco1
+
+# The ECO's bench on the release 1.0 netlists, where ecc_restart must fail:
+# sign-off's netlist simulation with files.synth and files.def of release
+# 1.0. Prints the check's lines; the target fails unless exactly the two
+# ecc_restart items fail.
+.PHONY: eco1-release-miss
+eco1-release-miss: $(ECO1_APPLIED)
+	@mkdir -p $(ECO1_DIR)
+	@sed -e 's|^synth = .*|synth = "build/synth/eri_engine.v"|' \
+	  -e 's|^def   = .*|def   = "build/final/eri_engine.def"|' \
+	  -e 's|^gds   = .*|gds   = "build/final/eri_engine.gds"|' $(ECO1_CONFIG) > $(ECO1_DIR)/on_release.toml
+	@signoff run $(ECO1_DIR)/on_release.toml --only gatesim -j $(THREADS) \
+	  --out $(BUILD_DIR)/signoff/eco1-on-release > $(ECO1_DIR)/on_release.log 2>&1; \
+	grep -E "gatesim|fail " $(ECO1_DIR)/on_release.log; \
+	[ $$(grep -c "^ *fail " $(ECO1_DIR)/on_release.log) -eq 2 ] && \
+	[ $$(grep -c "^ *fail .*test=ecc_restart" $(ECO1_DIR)/on_release.log) -eq 2 ]

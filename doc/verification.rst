@@ -122,8 +122,9 @@ Ports in reset      ``qin_ready`` and ``iout_valid`` are low        verification
 4. Runs
 =======
 
-The eight runs are listed below. Their plusargs are the entries of the
-testbench in ``design.json``.
+The eight runs of release 1.0 are listed below. Their plusargs are the
+entries of the testbench in ``design.json``, and ECO 1 adds a ninth
+(section 10).
 
 =====================  ===========================================================  ===================
 Run                    Sequence and checks                                          Covers
@@ -485,7 +486,56 @@ The equivalence check of ``make equiv``, with the synthesis stages as
 hints, proves every register of the placed netlist against the RTL, the
 products included.
 
-10. Not covered
+10. ECO 1
+=========
+
+Release 1.1 (``eco1.rst``) is verified on a copy of the released sources
+with the patches of ``eco/eco1`` applied (``make eco1-src``). The bench
+gains a ninth run, and the datapath control unit test is patched.
+
+=====================  ===========================================================  ===================
+Run                    Sequence and checks                                          Covers
+=====================  ===========================================================  ===================
+``+test=ecc_restart``  Clean table, then the secded vectors' double error stored    E1, E2
+                       in word 417, which quartet 8 alone reads. A batch of nine
+                       quartets with quartet 8 fifth. The source stops one beat
+                       into the next quartet. STATUS is polled until bit 4 falls,
+                       ECC_STATUS bit 1 must be set, and the started quartet must
+                       complete while no new one starts. A CTRL write of 3 with
+                       bit 1 set completes without ``apb_pslverr``, reads back 1,
+                       and nothing is taken for 100 cycles. The source is
+                       emptied, the sink drains to idle, and the results of the
+                       six quartets taken are compared except quartet 8's. ENABLE
+                       is cleared, the clean table reloaded, bit 1 cleared, CTRL
+                       set to 3, and the whole batch is sent again with every
+                       result compared.
+=====================  ===========================================================  ===================
+
+The patched ``core_control_tb`` clears ECC_STATUS bit 1 and writes CTRL
+again before its stop handshake step, and checks that TABLE_VALID falls in
+the cycle in which bit 1 rises and ``intake_open`` one cycle later, that a
+CTRL write setting TABLE_VALID while bit 1 is set, or in the cycle of the
+error (8 trials from 2 cycles before to 5 after the write), leaves it
+clear, and that a corrected error changes nothing.
+
+Three faults in ``signoff/eri_engine_eco1.toml`` drop parts of the new term
+from the patched copy. The table below gives the test that fails on each.
+The bench cannot place an APB write in the cycle of the error, so the
+fault that drops only the error pulse, which moves the clear by one cycle,
+is left to the unit test.
+
+===========================  ==========================================  ==============================
+Fault                        Change                                      Fails
+===========================  ==========================================  ==============================
+``eco1_clear_term_dropped``  ``core_regs.v`` as released                 ``ecc_restart``, unit test
+``eco1_seen_term_dropped``   ``uncorrectable_seen`` left out of the term ``ecc_restart``, unit test
+``eco1_event_term_dropped``  ``uncorrectable_event`` left out            unit test only
+===========================  ==========================================  ==============================
+
+The new run also fails on the release 1.0 netlists, which shows that it
+needs the change (``runs/eco1-01.rst``).
+
+11. Not covered
 ===============
 
 The testbench leaves the cases below to other checks or open. A fall of

@@ -196,7 +196,18 @@ BIST START accepted                              TABLE_VALID cleared at the end 
 ECC_STATUS clear and an error in the same cycle  the bit stays set and the count becomes 1
 Write to CONFIG, STATUS, QUARTETS, BIST_STATUS   ``xerr``, no effect
 Access to an unlisted address                    ``xerr``, no effect
+Uncorrectable error (release 1.1)                TABLE_VALID cleared in the cycle in which
+                                                 ``uncorrectable_seen`` is set, intake closed one
+                                                 cycle later
+CTRL write setting TABLE_VALID while             accepted, ENABLE written, TABLE_VALID stays clear
+``uncorrectable_seen`` is set or in the cycle
+of the error (release 1.1)
 ===============================================  ====================================================
+
+In release 1.1 the next state of ``table_valid`` is that of release 1.0
+AND NOT (``uncorrectable_event`` OR ``uncorrectable_seen``), where
+``uncorrectable_event`` is ``ecc_uncorrectable`` one cycle late and
+``uncorrectable_seen`` is ECC_STATUS bit 1 (``eco1.rst``).
 
 3.3 Ports
 ---------
