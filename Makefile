@@ -372,24 +372,20 @@ hold-classes:
 	$(FLOW_CMD) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
 
 # Every part runs whatever the others give; the target fails if any part
-# fails. SIGNOFF OPEN (every miss on the pending list) exits 0. The
-# released block and ECO 1 are signed off side by side once both layouts
-# are built, each part with a log of its own.
+# fails. SIGNOFF OPEN (every miss on the pending list) exits 0. Release 1.0
+# is signed off first and ECO 1 after it, each part with a log of its own.
+# They run one at a time: two pairs of them side by side ran out of the
+# machine's 47 GB.
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 
 signoff: handoff eco1-final eco1-synth eco1-src
 	@mkdir -p $(SIGNOFF_LOGS)
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-eco1 > $(SIGNOFF_LOGS)/eco1.log 2>&1 & eco1=$$!; \
-	failed=""; \
-	wait $$release || failed="$$failed release"; \
-	wait $$eco1 || failed="$$failed eco1"; \
+	@start=$$(date +%s); failed=""; \
 	for part in release eco1; do \
-	  echo "==== $$part ($(SIGNOFF_LOGS)/$$part.log)"; \
-	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|failed:)|^ +(fail|error|open|note)" $(SIGNOFF_LOGS)/$$part.log; \
+	  $(MAKE) --no-print-directory signoff-$$part > $(SIGNOFF_LOGS)/$$part.log 2>&1 || failed="$$failed $$part"; \
+	  echo "==== $$part ($(SIGNOFF_LOGS)/$$part.log), $$(( ($$(date +%s) - start) / 60 )) min"; \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)|^ +(fail|error|open)|failed:" $(SIGNOFF_LOGS)/$$part.log; \
 	done; \
-	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
 
 signoff-release:
