@@ -309,7 +309,8 @@ two-lane behaviour is unchanged (lockstep simulation of the old and new
 The change request of ECO 1 (release 1.1, ``eco1.rst``) has the five
 findings below. The request was amended for each of them, and E5 is listed
 as a known limit. The covers run on the patched copy of the sources and on
-the ECO database, and their results are recorded in ``runs/eco1-01.rst``.
+the ECO database, and their results are recorded in ``runs/eco1-01.rst`` and
+``runs/signoff-06.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -326,25 +327,25 @@ the ECO database, and their results are recorded in ``runs/eco1-01.rst``.
      - high
      - Software polls STATUS bit 4 or ECC_STATUS bit 1 while a batch is outstanding, stops and empties the source, drains the results and sends the batch again from its start (interface, section 6.1)
      - bench ``+test=ecc_restart`` (error in mid-stream, source stopped and emptied, drain, reload, batch re-sent and compared); fails on the release 1.0 RTL and netlist
-     - see ``runs/eco1-01.rst``
+     - closed: ``ecc_restart`` passes on the patched RTL and on the resynthesized and ECO netlists (signoff-06) and fails on the release 1.0 RTL and netlists (``runs/eco1-01.rst``)
    * - E2
      - With only the error pulse clearing TABLE_VALID, a later CTRL write of 0x2, with which software pauses the engine, sets it again and the batch resumes on the damaged word
      - high
      - TABLE_VALID can't be set while ECC_STATUS bit 1 is set: next state AND NOT (``uncorrectable_event`` OR ``uncorrectable_seen``)
      - bench ``+test=ecc_restart`` (CTRL write while ECC_STATUS bit 1 is set); unit ``core_control_tb`` as patched in ``eco/eco1``
-     - see ``runs/eco1-01.rst``
+     - closed: ``ecc_restart`` and ``core_control`` pass on the patched copy (signoff-06); faults ``eco1_seen_term_dropped`` and ``eco1_event_term_dropped`` are caught
    * - E3
      - The datapath control unit test pulses ``ecc_uncorrectable`` and then waits for more quartets, which never come after the change, so ``make unit`` times out
      - medium
      - The unit test is patched in ``eco/eco1`` with the RTL and the bench
      - ``make eco1-unit`` on the patched copy
-     - see ``runs/eco1-01.rst``
+     - closed: ``make eco1-unit`` 10 of 10 (signoff-06)
    * - E4
      - Every spare gate and tie net is dont_touch, so the database refuses to reconnect them, and the release spare check fails any spare that is no longer tied
      - medium
      - The ECO lifts dont_touch on the used gates and the tie net and restores it, uses one cluster in the switched region, and the spare check takes the list of used spares
      - ``make eco1-check-spares`` (the spare check with the list of used spares); the power-off netlist simulation on the ECO database (``make eco1-netlist``)
-     - see ``runs/eco1-01.rst``
+     - closed: ``make eco1-check-spares`` 6 of 6 and the power-off netlist simulation pass on the ECO database (signoff-06); the spare check fails on the release 1.0 database (``runs/eco1-01.rst``)
    * - E5
      - A double error read while the engine drains before power-off can't be read, because ECC_STATUS answers ``apb_pslverr`` in STOPPING, and the datapath reset clears it. Release 1.0 has the same loss, and a fix needs an always-on register, which a metal-only change can't add
      - medium

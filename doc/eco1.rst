@@ -165,22 +165,26 @@ Every path of release 1.0 into the D pin gains the AO22, so setup is the
 check of those. Among them is the crossing from the APB write data in
 ``u_aon``, which is constrained by a maximum delay.
 
-The slacks below are taken from ``runs/eco1-01.rst``. The D columns give
-the worst slack at the D pin of ``table_valid``, and the block columns the
-worst slack of the whole block after the change.
+The slacks below come from ``make eco1-paths`` in signoff-06, which times
+the paths through the OA22 output (error) and through the AO22's A1 pin
+(released) in each mode on the hand-off parasitics of the ECO database,
+with the flow's derates. The block columns give sign-off's worst slack of
+the whole ECO layout in the same run, which equals release 1.0's. Setup is
+at the slow corner and hold at the fast one (ps).
 
-========  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Mode      Corner  D setup     D setup     D hold      D hold      Block       Block
-                  1.0 (ps)    1.1 (ps)    1.0 (ps)    1.1 (ps)    setup 1.1   hold 1.1
-                                                                  (ps)        (ps)
-========  ======  ==========  ==========  ==========  ==========  ==========  ==========
-func_on   SS      TBD         TBD         TBD         TBD         TBD         TBD
-func_on   FF      TBD         TBD         TBD         TBD         TBD         TBD
-func_off  SS      TBD         TBD         TBD         TBD         TBD         TBD
-func_off  FF      TBD         TBD         TBD         TBD         TBD         TBD
-shift     SS      TBD         TBD         TBD         TBD         TBD         TBD
-shift     FF      TBD         TBD         TBD         TBD         TBD         TBD
-========  ======  ==========  ==========  ==========  ==========  ==========  ==========
+========  ===========  ==========  ===========  ==========  ===========  ==========
+Mode      Error path   Error path  Released     Released    Block setup  Block hold
+          setup        hold        path setup   path hold   (sign-off)   (sign-off)
+========  ===========  ==========  ===========  ==========  ===========  ==========
+func_on   +944.6       +69.7       +504.5       +103.1      +65.1        +7.5
+func_off  +944.6       +69.7       +504.5       +103.1      +65.1        +7.5
+shift     +9,694.6     +69.7       +9,254.5     +103.1      +5,129.8     +7.5
+========  ===========  ==========  ===========  ==========  ===========  ==========
+
+In the flow's own timing of the stage (``eco1.rpt``), the worst setup
+slack at the D pin of ``table_valid`` falls from +594.9 to +504.5 ps, on the
+APB write-data crossing, and its worst hold slack rises from +64.8 to
++69.7 ps. The block's worst slacks do not change.
 
 4. Verification
 ===============
@@ -199,34 +203,34 @@ results are recorded in ``runs/eco1-01.rst``.
      - Result
    * - Unit tests
      - ``make eco1-unit`` on the patched copy. ``core_control_tb`` clears ECC_STATUS bit 1 and sets CTRL again before its stop handshake step, and expects a CTRL write setting TABLE_VALID with bit 1 set to leave it clear
-     - TBD
+     - 10 of 10 (signoff-06)
    * - Bench
      - The nine runs of ``eco/eco1/design.json`` on the patched RTL. ``+test=ecc_restart`` takes an error in mid-stream, stops and empties the source, drains, reloads, writes CTRL while ECC_STATUS bit 1 is set, and sends the batch again, which must match the model. ``+test=secded`` and ``+test=bist`` take their error in a quartet already taken and pass unchanged
-     - TBD
+     - 9 of 9 runs pass on the RTL; 18 of 18 on the resynthesized and ECO netlists from every start (signoff-06, ``bench``, ``gatesim``)
    * - Bench on release 1.0
      - ``+test=ecc_restart`` on the release 1.0 RTL and netlist, where it must fail
-     - TBD
+     - fails: on the RTL, and on both release 1.0 netlists from every start (``runs/eco1-01.rst``); fault ``eco1_clear_term_dropped`` caught (signoff-06)
    * - Coverage and mutants
      - sign-off's ``coverage`` and ``mutants`` on the patched design
-     - TBD
+     - 99.5% lines, 99.1% branches; 29 of 30 and 19 of 20 mutants, survivors as in release 1.0 (signoff-06)
    * - Equivalence
      - the ECO netlist against the synthesized patched RTL (sign-off's ``equiv``)
-     - TBD
+     - 6 of 6 items: 10,340 registers and 710 outputs proved, no point undecided (signoff-06)
    * - Frozen comparison
      - sign-off's ``frozen`` against ``build/final/eri_engine.def`` (ports, pins, pin order, outline, placement, base layers, clock trees, M8, V8 and M9), with the goals of no cell added, removed, moved or resized
-     - TBD
+     - 10 of 10 items, 0 cells added, removed, moved or resized, 6 nets rerouted; goals 6 of 6 (signoff-06)
    * - Spare check
      - ``make eco1-check-spares`` with the list of used spares. The two gates are on VDD_ERI in the switched region, outside the scan chains and on the nets of section 2.2, and every other spare is still tied
-     - TBD
+     - 6 of 6 checks, 6 pins of 2 used spares joined (signoff-06); fails on the release 1.0 database (``runs/eco1-01.rst``)
    * - Placement and isolation
      - the checks of ``make check-place`` on the ECO database
-     - TBD
+     - passes in every mode, 0 unclamped loads (signoff-06)
    * - Netlist simulations
      - ``make eco1-netlist``: ``known``, ``power_off``, ``bist`` and ``scan`` on the ECO database
-     - TBD
+     - 4 of 4 (signoff-06)
    * - Hand-off views
      - the views of ``make handoff-views`` written from the ECO database, with their checks
-     - TBD
+     - 16 views, 7 of 7 checks (signoff-06)
 
 5. Known limits
 ===============

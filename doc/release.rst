@@ -1,13 +1,13 @@
 .. ==========================================================================
-.. release.rst : contents and known limits of release 1.0
+.. release.rst : contents and known limits of releases 1.0 and 1.1
 .. ==========================================================================
 
-=============
-Release 1.0
-=============
+========
+Releases
+========
 
-1. Contents
-===========
+1. Release 1.0
+==============
 
 Release 1.0 of ``eri_engine`` is the block at one contraction lane, as the
 repository builds it at the release commit named in the README. It consists
@@ -34,10 +34,10 @@ File                                View
 ``eri_engine_pins.txt``             pin order
 ==================================  =========================================
 
-2. Known limits
-===============
+2. Known limits of release 1.0
+==============================
 
-The limits below hold for this release. Each is listed in the README with
+The limits below hold for release 1.0. Each is listed in the README with
 the run that shows it.
 
 * The block is not signed off. ``signoff run --release`` on the build of
@@ -60,3 +60,37 @@ the run that shows it.
 * The timing models declare a maximum capacitance of 10 fF on every
   output, the load at which the block was signed; three scan outputs share
   their nets with logic inside the block.
+
+3. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1 (``eco1.rst``): an uncorrectable
+Boys table error clears TABLE_VALID and so closes the intake, and
+TABLE_VALID can't be set again while ECC_STATUS bit 1 is set. The change
+was made in metal on two spare gates of the release 1.0 layout. The RTL
+and bench changes are the patches in ``eco/eco1``, and rtl/, tb/ and the
+release 1.0 flow are unchanged, so the repository still builds release
+1.0 exactly (``make handoff``) and builds release 1.1 from it (``make
+eco1-final``). The register map, reset values, ports, pins, outline,
+placement and clock trees are those of release 1.0.
+
+The hand-off set of release 1.1 holds the same views as that of release
+1.0, written from the ECO database into ``build/eco1/final`` by ``make
+eco1-handoff-views`` and checked by ``make eco1-check-views`` (7 of 7 in
+signoff-06). The UPF, abstract and pin order equal release 1.0's byte for
+byte, the stand-alone constraints differ in port delays by less than
+0.01 ps, and the netlist, GDS, parasitics and timing models carry the
+change.
+
+4. Known limits of release 1.1
+==============================
+
+The limits of release 1.0 hold for release 1.1, and the ones below are
+added.
+
+* An uncorrectable error read during the drain before power-off is lost,
+  as in release 1.0 (``eco1.rst`` section 5, review row E5).
+* A host must poll STATUS bit 4 or ECC_STATUS bit 1 while a batch is
+  outstanding, or a closure stalls it (``interface.rst`` section 6.1).
+* The results of the quartets taken before the closure leave unmarked, so
+  software discards the whole batch.

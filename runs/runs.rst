@@ -57,4 +57,9 @@ signoff-02   route-08   SIGNOFF PASS: 28 passed, 6 not applicable
 signoff-03   route-13   SIGNOFF FAIL: 27 passed; drc failed (M4.W.5)
 signoff-04   route-15   SIGNOFF FAIL: 26 passed; ir failed; drc open
 signoff-05   route-17   SIGNOFF OPEN: 27 passed; drc open (pending)
+signoff-06   route-17   release 1.0 SIGNOFF OPEN: 27 passed; drc open;
+             eco1-01    ECO 1 SIGNOFF OPEN: 29 passed; drc open
 ===========  =========  ==================================================
+
+ECO 1 is recorded in ``eco1-01.rst``: the stage on the release 1.0 final
+database, its checks before sign-off and the new bench run on release 1.0.

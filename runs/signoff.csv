@@ -17,3 +17,21 @@ eri_engine,setup_slack_ns,0.065128
 eri_engine,synth_cells,55456
 eri_engine,timed_endpoints,67599
 eri_engine,wire_length_um,568262
+eri_engine_eco1,bench_lanes,1
+eri_engine_eco1,bench_peak_end_ns,113625
+eri_engine_eco1,bench_peak_start_ns,24567
+eri_engine_eco1,bench_pppp_cycles,652
+eri_engine_eco1,cell_area_um2,9188
+eri_engine_eco1,core_area_um2,34437.4
+eri_engine_eco1,die_area_um2,34437.4
+eri_engine_eco1,excepted_endpoints,1282
+eri_engine_eco1,exceptions,15
+eri_engine_eco1,hold_slack_ns,0.007462
+eri_engine_eco1,max_delays_ns,12.25
+eri_engine_eco1,period_ns,1.25
+eri_engine_eco1,power_mw,70.6745
+eri_engine_eco1,pppp_cycles_at_two_lanes,326
+eri_engine_eco1,setup_slack_ns,0.065128
+eri_engine_eco1,synth_cells,55642
+eri_engine_eco1,timed_endpoints,67599
+eri_engine_eco1,wire_length_um,568319

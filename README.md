@@ -19,19 +19,66 @@ picture is `doc/images/placement.png`, the band's M6 congestion map
 
 ## Status
 
+**Release 1.1** is declared at commit `28ea688`, the commit that signoff-06
+built; later commits change documents and records only. It is release 1.0
+with ECO 1 (`doc/eco1.rst`), a metal-only change on the release 1.0 layout.
+In release 1.0 an uncorrectable Boys table error only set ECC_STATUS bit
+1, and the engine went on taking quartets, so a whole batch of integrals
+could use the damaged word before software polled the flag. In release 1.1
+the error clears CTRL TABLE_VALID in the cycle in which it sets that bit,
+so the intake closes by its existing path, and TABLE_VALID can't be set
+again while the bit is set. Software polls, empties the source, drains,
+reloads the table and sends the batch again (`doc/interface.rst` section
+6.1). Register map, reset values, ports, pins, outline, placement and clock
+trees are those of release 1.0.
+
+The change uses two gates of spare cluster `u_eri.u_spare_17`, in the
+switched region 22.6 um from the `table_valid` register: its OA22 and AO22
+form the new clear term from the QN outputs of `uncorrectable_event` and
+`uncorrectable_seen`. Only the six touched nets were routed again. The RTL
+and bench changes are patches in `eco/eco1`, applied to a copy in
+`build/eco1/src`, so `rtl/`, `tb/` and the release 1.0 flow are unchanged
+and `make` still rebuilds release 1.0 exactly: its DEF in signoff-06 equals
+signoff-05's byte for byte.
+
+signoff-06 (`make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=6` on a clean
+checkout of `28ea688`) signs off both configurations:
+
+| Configuration | Verdict |
+|---|---|
+| release 1.0, `signoff/eri_engine.toml` | SIGNOFF OPEN: 27 passed; open: drc (pending M4.W.5) |
+| ECO 1, `signoff/eri_engine_eco1.toml` | SIGNOFF OPEN: 29 passed; open: drc (pending M4.W.5) |
+| ECO 1 with `--release`, same build | SIGNOFF FAIL: 29 passed; failed: drc (the pending item) and record (run beside the first part, before the ECO's rows were recorded; not repeated) |
+
+ECO 1 against release 1.0 (signoff-06, `frozen` and `goals`): 0 cells
+added, removed, moved or resized, filler included; ports, pins, pin order,
+outline, placement, base layers, clock trees, M8, V8 and M9 unchanged; 6
+nets rerouted. The ECO netlist is proved equal to the synthesized patched
+RTL (`equiv`, 6 of 6, no point undecided). Setup (+65.1 ps) and hold
+(+7.5 ps) are those of release 1.0 in every mode; the new path from the
+error registers has +944.6 ps of setup and +69.7 ps of hold in the
+functional modes (`make eco1-paths`). The new bench run `ecc_restart`
+passes on the patched RTL and on the resynthesized and ECO netlists, and
+fails on the release 1.0 RTL and on both release 1.0 netlists
+(`runs/eco1-01.rst`). The hand-off set of release 1.1 is written from the
+ECO database into `build/eco1/final` (`make eco1-handoff-views`, 16 views,
+`make eco1-check-views` 7 of 7 in signoff-06).
+
+Neither release is **signed off**. The one open item, in
+`signoff/pending` for both configurations, is the DRC deck's M4.W.5 rule
+at the Boys table's escape vias (12 markers in the sampled windows). The
+table lies on its side, because the 2:1 outline is lower than the table is
+long, so its M4 pins face across M4, and the kit's abstract obstructs all
+M4 beside each pin. Four ways in were tried (runs route-09, route-10,
+route-13 and route-14), and each leaves markers; the kept layout leaves the
+fewest. The release bars fail an open item, so a `--release` run can't
+pass while it stands.
+
 **Release 1.0** is declared at commit `ff364bc`, the commit that signoff-05
-and the release run built; later commits change documents only (contents
-and known limits in `doc/release.rst`). The block is **not signed off**: the whole
-sign-off run signoff-05, from a clean checkout of commit `ff364bc`, ends
-in **SIGNOFF OPEN (27 passed, drc open, 6 not applicable)**. One item is open, in `signoff/pending`: the DRC deck
-finds the Boys table's escape vias under its M4 horizontal width (rule
-M4.W.5, 12 markers in the sampled windows). The table lies on its
-side, because the 2:1 outline is lower than the table is long, so its M4
-pins face across M4, and the kit's abstract obstructs all M4 beside each
-pin. Four ways in were tried (runs route-09, route-10, route-13 and
-route-14), and each leaves markers; the kept layout leaves the fewest.
-Everything else passes, and every own check passed in that run.
-`signoff run --release` on the same build ends in SIGNOFF FAIL (28 passed, `record` among them; failed: drc), because the release bars fail an open item: the M4.W.5 item is the only thing it finds open.
+and its release run built (contents and known limits in
+`doc/release.rst`). signoff-05 ended in SIGNOFF OPEN (27 passed, drc open,
+6 not applicable), and `signoff run --release` on that build in SIGNOFF FAIL
+(28 passed, `record` among them; failed: drc).
 
 **RTL freeze.** The RTL was frozen at commit `ef0602d`. Since then two
 changes went in, each with its reason in the commit message: CONFIG reports
@@ -40,36 +87,57 @@ the lanes that are built (`f088235`, review row M5), and
 section 5 of `doc/design_review.rst`). At one lane the equivalence check
 proves the RTL equal to the synthesized netlist of `ef0602d`.
 
-The figures below come from signoff-05 (`make signoff SIGNOFF_RECORD=--record
-SIGNOFF_JOBS=8` on a clean checkout of commit `ff364bc`) unless a row
-names another run. Records are in `runs/`.
+The figures below are those of release 1.0 in signoff-06 (`make signoff
+SIGNOFF_RECORD=--record SIGNOFF_JOBS=6` on a clean checkout of commit
+`28ea688`), which equal signoff-05's, unless a row names another run. The
+figures of ECO 1 follow in a table of their own. Records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, three modes, SS 0.63 V, 5% OCV | no violation | +65.1 ps (func_on and func_off; shift +5.13 ns) | signoff-05 (`slack`) |
-| Hold, three modes, FF | no violation | +7.5 ps | signoff-05 (`slack`) |
-| Clock skew, port skew | sign-off's `clocks` bars | clock skew 32.8 ps, port skew 15.7 ps, clock slew 27.0 ps | signoff-05 (`clocks`) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 0 misses (worst slew 0.270 of 0.32 ns); every port buffered | signoff-05 (`electrical`) |
-| Router violations, routing check | none | 0 router violations; 0 opens, shorts or rule markers, on the kit's memory abstracts | signoff-05 (`routing`, `macros`) |
-| DRC | no class beyond a stock block's | **open**: 12 M4.W.5 markers at the Boys table pins in 76 of 378 windows; 87,871 markers in rules that stock blocks break, not judged | signoff-05 (`drc`) |
-| LVS | every pin on its net | 7 of 7 (metal traced to the cells' pins; the kit has no LVS deck) | signoff-05 (`lvs`) |
-| Static IR drop, each rail | at most 2.4% at the peak window | VDD_AON 1.93%, VDD_ERI 1.99%, VSS 1.86% | signoff-05 (`ir`) |
-| Power at the (dd\|dd) window | about 145 mW planned | 70.7 mW (macros 42.0 mW) | signoff-05 (`power`) |
-| Equivalence, RTL match | proved | final = synthesized; RTL proved but 300 of 33,107 compare points (multiplier partial products) on 20,000 random cycles; `make equiv` proves all | signoff-05 (`equiv`, `rtl`), CI |
-| Netlist simulation | bench passes on both netlists | 16 of 16 (synthesized and final, three random starts and all ones) | signoff-05 (`gatesim`) |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | signoff-05 (`coverage`) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | signoff-05 (`mutants`) |
-| Sustained (pp\|pp) rate at two lanes | 900 cycles or less | 326 (652 cycles at one lane, scaled by 1 x 0.5); built two lanes 481, three 439 | signoff-05 (`goals`); bench with `ERI_LANES` |
-| Cells, planned 51,000 | CONTRACTION_LANES nearest 51,000 | one lane: 55,456 at synthesis, 64,524 after tree and repair; two lanes 60,874, three 66,305 | signoff-05 (`size`), `doc/specification.rst` section 10 |
-| Outline | die area at most 34,440 um2, 2:1 at 52% | 262.44 x 131.22 um (34,437 um2), 51.7% at the floorplan | signoff-05 (`goals`, `placement`), `make check-floorplan` |
-| Utilization after routing | | 56.6% (cells, taps and macros over the core) | signoff-05 (`placement`) |
-| SLVT share | at most 35% of cells | 4.4% (2,851 of 64,524 cells) | `make check-final` in signoff-05 |
-| Clock insertion delay, SS | | core_clk 204 to 380 ps, row_clk 159 to 193 ps, apb_clk 65 to 81 ps | `make check-final` in signoff-05 |
-| Isolation | clamps on every switched output | 0 unclamped always-on loads; power-off netlist simulation passes | `make check-place`, `make netlist` in signoff-05 |
-| Scan | eleven chains, none across a domain | all chains shift in the final netlist, chain 10 alternating | `make netlist-scan` in signoff-05 |
-| Spare cells | | 280 cells in 28 clusters, tied, on their domain's supply, none in a chain | `make check-spares` in signoff-05 |
-| Hold buffers | | 1,842 (port 961, scan 497, macro 42, register 339, other 3) | `make hold-classes` in signoff-05 |
-| Hand-off views | written and checked | 16 views; 7 of 7 checks (models within 5 ps of flat timing) | `make handoff-views`, `check-views` in signoff-05 |
+| Setup, three modes, SS 0.63 V, 5% OCV | no violation | +65.1 ps (func_on and func_off; shift +5.13 ns) | signoff-06 (`slack`) |
+| Hold, three modes, FF | no violation | +7.5 ps | signoff-06 (`slack`) |
+| Clock skew, port skew | sign-off's `clocks` bars | clock skew 32.8 ps, port skew 15.7 ps, clock slew 27.0 ps | signoff-06 (`clocks`) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 0 misses (worst slew 0.270 of 0.32 ns); every port buffered | signoff-06 (`electrical`) |
+| Router violations, routing check | none | 0 router violations; 0 opens, shorts or rule markers, on the kit's memory abstracts | signoff-06 (`routing`, `macros`) |
+| DRC | no class beyond a stock block's | **open**: 12 M4.W.5 markers at the Boys table pins in 76 of 378 windows; 87,871 markers in rules that stock blocks break, not judged | signoff-06 (`drc`) |
+| LVS | every pin on its net | 7 of 7 (metal traced to the cells' pins; the kit has no LVS deck) | signoff-06 (`lvs`) |
+| Static IR drop, each rail | at most 2.4% at the peak window | VDD_AON 1.93%, VDD_ERI 1.99%, VSS 1.86% | signoff-06 (`ir`) |
+| Power at the (dd\|dd) window | about 145 mW planned | 70.7 mW (macros 42.0 mW) | signoff-06 (`power`) |
+| Equivalence, RTL match | proved | final = synthesized; RTL proved but 300 of 33,107 compare points (multiplier partial products) on 20,000 random cycles; `make equiv` proves all | signoff-06 (`equiv`, `rtl`), CI |
+| Netlist simulation | bench passes on both netlists | 16 of 16 (synthesized and final, three random starts and all ones) | signoff-06 (`gatesim`) |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | signoff-06 (`coverage`) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | signoff-06 (`mutants`) |
+| Sustained (pp\|pp) rate at two lanes | 900 cycles or less | 326 (652 cycles at one lane, scaled by 1 x 0.5); built two lanes 481, three 439 | signoff-06 (`goals`); bench with `ERI_LANES` |
+| Cells, planned 51,000 | CONTRACTION_LANES nearest 51,000 | one lane: 55,456 at synthesis, 64,524 after tree and repair; two lanes 60,874, three 66,305 | signoff-06 (`size`), `doc/specification.rst` section 10 |
+| Outline | die area at most 34,440 um2, 2:1 at 52% | 262.44 x 131.22 um (34,437 um2), 51.7% at the floorplan | signoff-06 (`goals`, `placement`), `make check-floorplan` |
+| Utilization after routing | | 56.6% (cells, taps and macros over the core) | signoff-06 (`placement`) |
+| SLVT share | at most 35% of cells | 4.4% (2,851 of 64,524 cells) | `make check-final` in signoff-06 |
+| Clock insertion delay, SS | | core_clk 204 to 380 ps, row_clk 159 to 193 ps, apb_clk 65 to 81 ps | `make check-final` in signoff-06 |
+| Isolation | clamps on every switched output | 0 unclamped always-on loads; power-off netlist simulation passes | `make check-place`, `make netlist` in signoff-06 |
+| Scan | eleven chains, none across a domain | all chains shift in the final netlist, chain 10 alternating | `make netlist-scan` in signoff-06 |
+| Spare cells | | 280 cells in 28 clusters, tied, on their domain's supply, none in a chain | `make check-spares` in signoff-06 |
+| Hold buffers | | 1,842 (port 961, scan 497, macro 42, register 339, other 3) | `make hold-classes` in signoff-06 |
+| Hand-off views | written and checked | 16 views; 7 of 7 checks (models within 5 ps of flat timing) | `make handoff-views`, `check-views` in signoff-06 |
+
+The figures of ECO 1 in the same run are below. Every figure of the
+release 1.0 table that the table leaves out is the same for ECO 1 to the
+digits shown there.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| No cell added, removed, moved or resized | 0 each (goals of the ECO configuration) | 0, 0, 0, 0; 6 nets rerouted | signoff-06 (`frozen`, `goals`) |
+| Ports, pins, pin order, outline, placement, base layers, clock trees, M8, V8, M9 | unchanged | 0 changes in each | signoff-06 (`frozen`) |
+| Equivalence with the patched RTL's netlist | proved, no point undecided | 6 of 6: 10,340 registers, 710 outputs, 1,215 macro inputs | signoff-06 (`equiv`) |
+| Setup, hold, three modes | no violation | +65.1 ps, +7.5 ps (as release 1.0) | signoff-06 (`slack`) |
+| New path (error registers to `table_valid`) | | setup +944.6 ps (SS), hold +69.7 ps (FF), func_on and func_off | `make eco1-paths` in signoff-06 |
+| Netlist simulation | bench passes on both netlists | 18 of 18 (nine runs, `ecc_restart` among them) | signoff-06 (`gatesim`) |
+| New run on release 1.0 | fails | fails on the RTL and on the synthesized and final netlists | `runs/eco1-01.rst`, `make eco1-release-miss` |
+| Faults of the new term | caught | 3 of 3 | signoff-06 (`faults`) |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.5%, 99.1%; 29 of 30, 19 of 20 | signoff-06 (`coverage`, `mutants`) |
+| Cells at synthesis | | 55,642 (patched RTL; release 1.0 55,456) | signoff-06 (`size`) |
+| Spare check with used spares | used cells on their nets, others tied | 6 of 6; 2 cells used, 278 tied | `make eco1-check-spares` in signoff-06 |
+| Placement, isolation, netlist runs | as release 1.0 | pass; known, power_off, bist, scan pass | `make eco1-check-place`, `eco1-netlist` in signoff-06 |
+| Hand-off views of release 1.1 | written and checked | 16 views; 7 of 7 checks | `make eco1-handoff-views`, `eco1-check-views` in signoff-06 |
 
 **Open and weak points.**
 
@@ -100,7 +168,19 @@ names another run. Records are in `runs/`.
   delay of 0 and core_clk reaching the west half 12 to 15 ps late need them
   (route-12).
 - One of the 30 general mutants and one of the 20 control mutants survive;
-  `doc/verification.rst` gives the reason for each.
+  `doc/verification.rst` gives the reason for each. The patched design
+  leaves the same two.
+- Release 1.1: an uncorrectable error read during the drain before
+  power-off is lost, as in release 1.0, because a metal-only change can't
+  add the always-on register a fix needs (review row E5); software must
+  read ECC_STATUS before it lowers `pwr_req`. A host that does not poll
+  during a batch stalls on a closure (`doc/eco1.rst` section 5).
+- The bench cannot place an APB write in the cycle of an uncorrectable
+  error, so the clear by the error pulse itself (as against one cycle
+  later) is checked by the datapath control unit test alone.
+- Resynthesis of the patched RTL changes the datapath's netlist outside
+  `core_regs` too (55,642 cells against 55,456); the equivalence check
+  still decides every point (`doc/eco1.rst` section 2.1).
 
 ## Building and testing
 
@@ -110,21 +190,28 @@ The test command is
 
 which runs `make ci`: the model's accuracy check, the unit tests, the
 sign-off checks `lock,design,bench,coverage,mutants`, the layout flow through
-placement with its checks, equivalence and the early sign-off checks. It
-took 15 minutes on a clean checkout of commit `64e62ac` with an empty HOME.
+placement with its checks, equivalence, the early sign-off checks, and for
+ECO 1 the patched unit tests and the ECO configuration's
+`lock,design,bench`. It took 17 minutes on a clean checkout of commit
+`28ea688` with an empty HOME.
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
 
     make signoff
 
-which builds the layout to the GDS, runs every check of `signoff run` on it,
-then the project's own checks on the final database (placement and supply
-checks, floorplan check, the four netlist simulations, `check-final`,
-`check-spares`, `hold-classes`) and writes and checks the hand-off views,
-and fails if any part fails. It took 62 minutes (signoff-04) at
-eight jobs. Each stage of the layout runs again only when the content of
-its inputs changes.
+which builds the release 1.0 layout to the GDS, the ECO 1 layout from it
+and the synthesized patched RTL, then signs off release 1.0 (every check of
+`signoff run`, then the project's own checks on the final database:
+placement and supply checks, floorplan check, the four netlist simulations,
+`check-final`, `check-spares`, `hold-classes`, the hand-off views and their
+checks) and after it ECO 1 (its `signoff run` with the comparison against
+release 1.0, the patched unit tests, the spare check with the used spares,
+placement, isolation, netlist simulations, hand-off views and their
+checks, and the path slacks), and fails if any part fails. Each part's log
+is in `build/signoff/logs`. It took 166 minutes (signoff-06) at six
+jobs. Each stage of the layout runs again only when the content of its
+inputs changes.
 
 The project needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`) with
 the ASAP7 platform, OpenSTA, Python 3 with numpy and mpmath, Verilator,
@@ -137,12 +224,12 @@ their versions and the step each runs are listed in `tools/README.rst`.
 |---|---|
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make place` | floorplan, power grid, scan, spare cells and placement into `build/flow` |
-| `make cts`, `route`, `final` | clock trees, routing, the ECO stage, fill, final report and GDS |
-| `make eco` | timing and design-rule repair on the routed database, with incremental routing |
+| `make cts`, `route`, `final` | clock trees, routing, the timing ECO stage, fill, final report and GDS |
+| `make eco` | timing and design-rule repair on the routed database, with incremental routing (release flow) |
 | `make handoff` | copies the final DEF, GDS and netlist to `build/final` |
 | `make handoff-views` | the hand-off views into `build/final` (`doc/integration.rst` section 5) |
 | `make check-views` | the hand-off views against the netlist and flat timing |
-| `make signoff` | the whole sign-off, the own checks and the hand-off views |
+| `make signoff` | the whole sign-off of release 1.0 and then ECO 1, with the own checks and hand-off views |
 | `make check-place` | constraint, macro, supply and isolation checks on a database |
 | `make check-floorplan` | the design against the floorplan, pin order and scan targets |
 | `make check-final` | utilization, SLVT share and clock insertion delay of the routed block |
@@ -156,6 +243,17 @@ their versions and the step each runs are listed in `tools/README.rst`.
 | `make netlist` | netlist simulations: known outputs, power-off, BIST, scan shift |
 | `make congestion` | congestion maps after global routing |
 | `make picture`, `picture-routed` | the placement and routed pictures in `doc/images` |
+| `make eco1-src` | the released sources with the patches of `eco/eco1` applied, in `build/eco1/src` |
+| `make eco1-synth` | synthesis of the patched RTL, the ECO's equivalence reference |
+| `make eco1`, `eco1-final` | ECO 1 on the release 1.0 final database; its DEF, GDS and netlist in `build/eco1/final` |
+| `make eco1-unit` | the unit tests on the patched copy |
+| `make eco1-check-spares` | the spare check with the list of used spares (`eco/eco1/spares_used.txt`) |
+| `make eco1-check-place`, `eco1-netlist` | placement, isolation and the four netlist simulations on the ECO database |
+| `make eco1-handoff-views`, `eco1-check-views` | the hand-off views of release 1.1 and their checks |
+| `make eco1-paths` | slack through the two spare gates in each mode and corner |
+| `make eco1-release-miss` | the ECO's bench on the release 1.0 netlists, where `ecc_restart` must fail |
+| `make eco1-picture` | the touched nets around the spare cluster (`doc/images/eco1.png`) |
+| `make signoff-eco1` | the ECO's sign-off and its own checks, the second part of `make signoff` |
 
 ## Documents
 
@@ -166,7 +264,8 @@ their versions and the step each runs are listed in `tools/README.rst`.
   layouts.
 - `doc/integration.rst`: abutment, bump map and feed points, power
   sequence, hand-off views.
-- `doc/release.rst`: release 1.0, its contents and known limits.
+- `doc/release.rst`: releases 1.0 and 1.1, their contents and known limits.
+- `doc/eco1.rst`: ECO 1, the metal-only change of release 1.1.
 - `doc/design_review.rst`: review findings, fixes and covering tests.
 - `doc/verification.rst`: the test plan.
 - `runs/runs.rst`: the layout and sign-off runs and their records.
