@@ -572,3 +572,179 @@ eco1-release-miss: $(ECO1_APPLIED)
 	grep -E "gatesim|fail " $(ECO1_DIR)/on_release.log; \
 	[ $$(grep -c "^ *fail " $(ECO1_DIR)/on_release.log) -eq 2 ] && \
 	[ $$(grep -c "^ *fail .*test=ecc_restart" $(ECO1_DIR)/on_release.log) -eq 2 ]
+
+# ==========================================================================
+# Tall tile: layout
+# ==========================================================================
+# eri_engine_tall is the netlist of release 1.1 in an outline 1.1 times as
+# tall as it is wide, with the Boys table upright. Its scripts are in
+# flow/tall, beside the block's shared ones, and its results in build/tall.
+TALL_DIR      = $(BUILD_DIR)/tall
+TALL_WORK     = $(TALL_DIR)/flow
+TALL_RESULTS  = $(TALL_WORK)/results/asap7/eri_engine/base
+TALL_REPORTS  = $(TALL_WORK)/reports/asap7/eri_engine/base
+TALL_LOGS     = $(TALL_WORK)/logs/asap7/eri_engine/base
+TALL_FLOW     = $(FLOW_CMD) DESIGN_CONFIG=$(PROJECT_DIR)/flow/tall/config.mk \
+                WORK_HOME=$(TALL_WORK) SYNTH_NETLIST_FILES=$(ECO1_NETLIST)
+TALL_SETTINGS = flow/tall/config.mk tools/flow.mk $(SDC) flow/eri_engine.upf \
+                flow/scripts/domains.tcl flow/tall/domains.tcl flow/tall/geometry.tcl
+STAGE_tallplace = $(ECO1_NETLIST) $(TALL_SETTINGS) \
+                  $(addprefix flow/scripts/,protect.tcl regions.tcl scan_swap.tcl stitch.tcl \
+                    scan_stitch.tcl sort_domains.tcl) \
+                  $(addprefix flow/tall/,macros.tcl pins.tcl pdn.tcl grid_openings.tcl \
+                    scan_swap.tcl scan_stitch.tcl spares.tcl)
+STAGE_tallcts   = $(TALL_SETTINGS) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl
+STAGE_tallroute = $(TALL_SETTINGS) flow/scripts/route_supplies.tcl
+STAGE_tallfinal = $(TALL_SETTINGS) flow/scripts/final.tcl
+
+.PHONY: tall-place tall-cts tall-route tall-final
+tall-place: $(TALL_RESULTS)/3_place.odb
+tall-cts:   $(TALL_RESULTS)/4_cts.odb
+tall-route: $(TALL_RESULTS)/5_route.odb
+tall-final: $(TALL_RESULTS)/6_final.gds
+
+$(STAMP_DIR)/tallplace.sha: $(ECO1_NETLIST)
+
+$(TALL_RESULTS)/3_place.odb: $(STAMP_DIR)/tallplace.sha
+	$(TALL_FLOW) place
+
+$(TALL_RESULTS)/4_cts.odb: $(TALL_RESULTS)/3_place.odb $(STAMP_DIR)/tallcts.sha
+	$(TALL_FLOW) do-cts
+
+$(TALL_RESULTS)/5_route.odb: $(TALL_RESULTS)/4_cts.odb $(STAMP_DIR)/tallroute.sha
+	$(TALL_FLOW) do-route
+
+$(TALL_RESULTS)/6_final.gds: $(TALL_RESULTS)/5_route.odb $(STAMP_DIR)/tallfinal.sha
+	$(TALL_FLOW) do-final do-gds
+
+# ==========================================================================
+# Tall tile: pictures and congestion
+# ==========================================================================
+TALL_PLACED_DEF     = $(TALL_RESULTS)/3_place.odb.def
+TALL_GRT_DEF        = $(TALL_RESULTS)/5_1_grt.odb.def
+TALL_PICTURE        = doc/images/tall_placement.png
+TALL_ROUTED_PICTURE = doc/images/tall_routed.png
+TALL_PICTURES       = $(TALL_DIR)/pictures
+
+.PHONY: tall-picture tall-picture-routed tall-congestion
+$(TALL_PLACED_DEF): $(TALL_RESULTS)/3_place.odb
+	$(TALL_FLOW) 3_place.odb.def
+
+$(TALL_GRT_DEF): $(TALL_RESULTS)/5_1_grt.odb
+	$(TALL_FLOW) 5_1_grt.odb.def
+
+tall-picture: $(TALL_PLACED_DEF)
+	mkdir -p $(dir $(TALL_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TALL_PLACED_DEF) PICTURE_FILE=$(PROJECT_DIR)/$(TALL_PICTURE) \
+	  $(TALL_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+
+tall-picture-routed:
+	mkdir -p $(dir $(TALL_ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TALL_FINAL)/eri_engine.def PICTURE_FILE=$(PROJECT_DIR)/$(TALL_ROUTED_PICTURE) \
+	  $(TALL_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed
+
+tall-congestion: $(TALL_GRT_DEF)
+	mkdir -p $(TALL_PICTURES)
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(TALL_GRT_DEF) CONGESTION_STEM=$(TALL_PICTURES)/congestion \
+	  $(TALL_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+# ==========================================================================
+# Tall tile: floorplan check and early sign-off
+# ==========================================================================
+TALL_CONFIG    = signoff/eri_engine_tall.toml
+TALL_EARLY_DIR = $(BUILD_DIR)/signoff/tall-early
+
+.PHONY: tall-check-floorplan tall-early
+tall-check-floorplan:
+	$(TALL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tall/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+tall-early: $(TALL_PLACED_DEF)
+	signoff run $(TALL_CONFIG) --early $(TALL_PLACED_DEF) --out $(TALL_EARLY_DIR)
+
+# ==========================================================================
+# Tall tile: timing repair on the routed tile and the final layout
+# ==========================================================================
+# As for the block: the ECO stage repairs what fails on the route stage's
+# database, and its result stands in for 5_route.odb.
+TALL_ECO_REPORT = $(TALL_REPORTS)/eco.rpt
+TALL_ECO_ODB    = $(TALL_RESULTS)/5_4_eco.odb
+TALL_FINAL      = $(TALL_DIR)/final
+TALL_ODB        = $(TALL_RESULTS)/6_final.odb
+STAGE_talleco   = $(TALL_SETTINGS) flow/tall/eco.tcl
+
+.PHONY: tall-eco tall-layout
+tall-eco: $(TALL_ECO_REPORT)
+tall-layout: $(TALL_FINAL)/eri_engine.def
+
+$(TALL_ECO_REPORT): $(TALL_RESULTS)/5_route.odb $(STAMP_DIR)/talleco.sha
+	ECO_SDC_FILE=$(abspath $(SDC)) \
+	  $(TALL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tall/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  || { [ ! -f $@ ] || mv -f $@ $(@:.rpt=-failed.rpt); exit 1; }
+	if [ -f $(TALL_ECO_ODB) ]; then \
+	  cp -p $(TALL_ECO_ODB) $(TALL_RESULTS)/5_route.odb; \
+	  cp -p $(TALL_RESULTS)/5_4_eco.sdc $(TALL_RESULTS)/5_route.sdc; \
+	elif ! cmp -s $(TALL_RESULTS)/5_3_fillcell.odb $(TALL_RESULTS)/5_route.odb; then \
+	  cp -p $(TALL_RESULTS)/5_3_fillcell.odb $(TALL_RESULTS)/5_route.odb; \
+	  cp -p $(TALL_RESULTS)/5_1_grt.sdc $(TALL_RESULTS)/5_route.sdc; \
+	fi
+
+$(TALL_RESULTS)/6_final.gds: $(TALL_ECO_REPORT)
+
+$(TALL_FINAL)/eri_engine.def: $(TALL_RESULTS)/6_final.gds
+	mkdir -p $(TALL_FINAL)
+	cp $(TALL_RESULTS)/6_final.def $(TALL_FINAL)/eri_engine.def
+	cp $(TALL_RESULTS)/6_final.gds $(TALL_FINAL)/eri_engine.gds
+	cp $(TALL_RESULTS)/6_final.v $(TALL_FINAL)/eri_engine.v
+
+# ==========================================================================
+# Tall tile: own checks on the final database
+# ==========================================================================
+TALL_CHECKS = $(TALL_DIR)/checks
+
+.PHONY: tall-check-place tall-netlist tall-check-final tall-check-spares tall-hold-classes
+.PHONY: tall-check-edges tall-check-bumps tall-check-frozen
+tall-check-place:
+	@mkdir -p $(TALL_CHECKS)
+	@for mode in func_on func_off shift flow; do \
+	  env CHECK_ODB=$(TALL_ODB) CHECK_SDC=$(SDC) CHECK_LEFS="$(CHECK_LEFS)" \
+	  CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_DIR=$(TALL_CHECKS) FLOORPLAN_TCL_DIR=flow/tall \
+	  $$( [ $$mode = flow ] || echo SIGNOFF_MODE=$$mode ) \
+	  $$( [ $$mode = func_on ] || echo CHECK_SDC_ONLY=1 ) \
+	  $(PLACE_CHECK_CMD) flow/scripts/check_place.tcl > $(TALL_CHECKS)/place_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) " $(TALL_CHECKS)/place_$$mode.log | sed "s/^/$$mode: /"; \
+	  if grep -qE "\[WARNING STA-[0-9]+\].*(not found|no .* match)" $(TALL_CHECKS)/place_$$mode.log; then \
+	    echo "$$mode: FAIL  sdc/names  a constraint matches nothing"; status=1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+tall-netlist:
+	$(MAKE) --no-print-directory netlist NETLIST_DB=$(TALL_ODB) NETLIST_DIR=$(TALL_DIR)/netlist \
+	  SCAN_REPORT=$(TALL_REPORTS)/scan_chains.rpt
+
+tall-check-final:
+	$(TALL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final
+
+tall-check-spares:
+	$(TALL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
+
+tall-hold-classes:
+	$(TALL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
+
+# No VDD_ERI shape may reach the north or south edge, where tiles of two
+# rows abut; the block's DEF fails this.
+tall-check-edges:
+	python3 tests/tall/check_edges.py $(TALL_FINAL)/eri_engine.def
+
+# The configuration's feed points are those the bump script finds in the DEF.
+tall-check-bumps:
+	@mkdir -p $(TALL_CHECKS)
+	python3 flow/tall/bump_sources.py $(TALL_FINAL)/eri_engine.def > $(TALL_CHECKS)/sources.txt
+	grep "^sources\." $(TALL_CONFIG) | diff - $(TALL_CHECKS)/sources.txt \
+	  && echo "PASS  feed points  $(TALL_CONFIG) equals the bump script's on the final DEF"
+
+# Every file that the release 1.0 and 1.1 builds read, as released
+tall-check-frozen:
+	python3 tests/tall/check_frozen.py
