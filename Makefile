@@ -592,7 +592,7 @@ STAGE_tallplace = $(ECO1_NETLIST) $(TALL_SETTINGS) \
                   $(addprefix flow/scripts/,protect.tcl regions.tcl scan_swap.tcl stitch.tcl \
                     scan_stitch.tcl sort_domains.tcl) \
                   $(addprefix flow/tall/,macros.tcl pins.tcl pdn.tcl grid_openings.tcl \
-                    scan_swap.tcl scan_stitch.tcl spares.tcl)
+                    scan_swap.tcl scan_stitch.tcl spares.tcl sort_domains.tcl)
 STAGE_tallcts   = $(TALL_SETTINGS) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl
 STAGE_tallroute = $(TALL_SETTINGS) flow/scripts/route_supplies.tcl
 STAGE_tallfinal = $(TALL_SETTINGS) flow/scripts/final.tcl

@@ -57,7 +57,7 @@ export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scripts/stitch.tcl
-export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/scripts/sort_domains.tcl
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/tall/sort_domains.tcl
 
 # ==========================================================================
 # Clock trees
