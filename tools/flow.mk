@@ -89,3 +89,26 @@ FAST_LIBS     = $(foreach vt,$(SLOW_FLAVOURS),\
 HANDOFF_CMD   = laypnr -exit
 VIEWS_ROUTER  = laypnr -exit
 VIEWS_TIMER   = sta -no_init -no_splash -exit
+
+# ==========================================================================
+# Equivalence of the tall tile's hand-off netlist
+# ==========================================================================
+# The reference is the patched RTL under its own top, eri_engine; the
+# netlist is the tile's renamed hand-off copy, module eri_engine_tall.
+TALL_EQUIV_DIR      = $(BUILD_DIR)/tall/equiv
+TALL_EQUIV_NETLIST ?= $(TALL_HANDOFF)/eri_engine_tall.v
+TALL_EQUIV_THREADS  = 4
+
+.PHONY: tall-equiv
+tall-equiv:
+	rm -rf $(TALL_EQUIV_DIR)
+	mkdir -p $(TALL_EQUIV_DIR)/in
+	gatesyn ref --top eri_engine -G CONTRACTION_LANES=$(LANES) --ignore-assertions --threads $(TALL_EQUIV_THREADS) \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(TALL_EQUIV_DIR)/in/ref.v $(ECO1_RTL) > $(TALL_EQUIV_DIR)/ref.log 2>&1
+	python3 tests/tall/remove_ports.py $(TALL_EQUIV_NETLIST) $(TALL_EQUIV_DIR)/in/net.v \
+	  --module eri_engine_tall --port scan_out
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@STAGES@|$$(realpath $(ECO1_DIR)/synth/stages)|" \
+	  -e "s|@THREADS@|$(TALL_EQUIV_THREADS)|" tools/eqcheck_tall.yaml > $(TALL_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(TALL_EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; exit $$status
