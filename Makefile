@@ -378,10 +378,10 @@ hold-classes:
 # machine's 47 GB.
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 
-signoff: handoff eco1-final eco1-synth eco1-src
+signoff: handoff eco1-final eco1-synth eco1-src tall-layout
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); failed=""; \
-	for part in release eco1; do \
+	for part in release eco1 tall; do \
 	  $(MAKE) --no-print-directory signoff-$$part > $(SIGNOFF_LOGS)/$$part.log 2>&1 || failed="$$failed $$part"; \
 	  echo "==== $$part ($(SIGNOFF_LOGS)/$$part.log), $$(( ($$(date +%s) - start) / 60 )) min"; \
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)|^ +(fail|error|open)|failed:" $(SIGNOFF_LOGS)/$$part.log; \
@@ -748,3 +748,58 @@ tall-check-bumps:
 # Every file that the release 1.0 and 1.1 builds read, as released
 tall-check-frozen:
 	python3 tests/tall/check_frozen.py
+
+# ==========================================================================
+# Tall tile: hand-off views under the tile's name
+# ==========================================================================
+# The block's scripts write the views of the layout, which is built under
+# the block's name; the tile's set takes eri_engine_tall throughout.
+TALL_VIEWS   = $(TALL_DIR)/views
+TALL_HANDOFF = $(TALL_DIR)/handoff
+
+.PHONY: tall-handoff-views tall-check-views
+tall-handoff-views:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(TALL_VIEWS) HANDOFF_RESULTS=$(TALL_RESULTS)
+	python3 flow/tall/rename_views.py $(TALL_VIEWS) $(TALL_HANDOFF)
+
+# The block's view checks on the views as written, then the renamed set
+# against them
+tall-check-views:
+	@failed=""; \
+	$(MAKE) --no-print-directory check-views HANDOFF_DIR=$(TALL_VIEWS) HANDOFF_DB=$(TALL_ODB) \
+	  VIEWS_WORK=$(TALL_CHECKS)/views || failed="$$failed views"; \
+	python3 tests/tall/check_names.py $(TALL_VIEWS) $(TALL_HANDOFF) --work $(TALL_CHECKS)/names \
+	  --timer "$(VIEWS_TIMER)" || failed="$$failed names"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# ==========================================================================
+# Tall tile: sign-off
+# ==========================================================================
+# The drop at the south strip's worst node, from sign-off's node voltages
+TALL_SIGNOFF_DIR = $(BUILD_DIR)/signoff/tall
+
+.PHONY: tall-check-ir signoff-tall tall-ci
+tall-check-ir:
+	python3 tests/tall/strip_drop.py $(TALL_SIGNOFF_DIR)/ir
+
+signoff-tall: tall-layout eco1-synth
+	@failed=""; \
+	signoff run $(TALL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(TALL_SIGNOFF_DIR) || failed="$$failed signoff"; \
+	for check in tall-check-ir tall-check-place tall-netlist tall-check-final tall-check-spares \
+	  tall-hold-classes tall-check-edges tall-check-bumps tall-check-frozen tall-handoff-views \
+	  tall-check-views tall-check-pin-order tall-equiv; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory tall-check-floorplan PLACED_DB=$(TALL_ODB) || failed="$$failed tall-check-floorplan"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# The row bus in the block's pin order, from the block's hand-off views
+.PHONY: tall-check-pin-order
+tall-check-pin-order:
+	@test -f $(FINAL_DIR)/eri_engine_pins.txt || { echo "FAIL  row bus order  no block pin order file: make handoff-views"; exit 1; }
+	python3 tests/tall/pin_order.py $(FINAL_DIR)/eri_engine_pins.txt $(TALL_HANDOFF)/eri_engine_tall_pins.txt
+
+# The release files, the tile's floorplan and its switched straps, in CI
+tall-ci: tall-check-frozen tall-place tall-check-floorplan
+	python3 tests/tall/check_edges.py $(TALL_PLACED_DEF)
+	signoff run $(TALL_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/ci-tall

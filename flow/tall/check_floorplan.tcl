@@ -213,7 +213,7 @@ check "die outline" {
     set ratio [expr {double([$die dy]) / [$die dx]}]
     set area [expr {double([$die dx]) * [$die dy] / [$block getDbUnitsPerMicron] ** 2}]
     list [expr {$ratio >= 1.0 && $ratio <= 1.2 && $area <= 34440.0}] \
-        [format "%s x %s um, %.0f um2 (at most 34,440), height %.3f times the width (1.0 to 1.2), long side north-south" \
+        [format "%s x %s um, %.0f um2 (at most 34,440), height %.3f times the width (1.0 to 1.2, long side north-south)" \
             [um [$die dx]] [um [$die dy]] $area $ratio]
 }
 
@@ -383,8 +383,8 @@ check "Boys table" {
     set logic_x [expr {$sum / $count}]
     set upright [expr {[$table getOrient] in {R0 MY} && $y1 - $y0 > $x1 - $x0}]
     list [expr {$upright && [tcl::mathfunc::min {*}$clearances] >= $halo && $logic_x > $x1}] \
-        [format "%s upright at x %s to %s, y %s to %s; %s um to the west edge, %s to the strip, %s to the band (at least %s); %d cells of the Boys logic centred at x %s, on the pin side" \
-            [$table getOrient] [um $x0] [um $x1] [um $y0] [um $y1] \
+        [format "%s %s at x %s to %s, y %s to %s; %s um to the west edge, %s to the strip, %s to the band (at least %s); %d cells of the Boys logic centred at x %s, on the pin side" \
+            [$table getOrient] [expr {$upright ? "upright" : "lying"}] [um $x0] [um $x1] [um $y0] [um $y1] \
             [um [lindex $clearances 0]] [um [lindex $clearances 1]] [um [lindex $clearances 2]] [um $halo] \
             $count [um [expr {round($logic_x)}]]]
 }
