@@ -22,6 +22,13 @@ The row bus has a latency of exactly two ``row_clk`` cycles in every engine,
 and its input and output delays are 0.5 ns each, so the wire between two
 abutted engines has no budget of its own beyond the pin.
 
+Block tiles must not abut north to south. The block's VDD_ERI straps on M7
+run through the band and the strip to both die edges, at the same x in
+every tile, so a tile stacked on another would join the two switched rails,
+and switching one tile off would leave it powered from its neighbour. An
+array that stacks engines uses the tall derivative ``eri_engine_tall``
+(section 6), whose VDD_ERI straps end at its switched region.
+
 2. Supplies and bumps
 =====================
 
@@ -221,3 +228,32 @@ f      with each SDC, setup at SS and hold at FF equal those of the project
        constraints at every input within 0.5 ps, and no output is more than
        0.5 ps optimistic
 =====  ===========================================================================
+
+6. The tall derivative
+======================
+
+``eri_engine_tall`` is the same engine in a 177.12 x 194.40 um tile for
+arrays that place engines in rows and columns (``tall.rst``). Its ports,
+their sides, the row bus order and layers, the clocks, the power sequence
+and the constraints are the block's. The differences an integrator sees
+are listed below.
+
+====================  ==========================  ==============================
+Item                  Block                       Tall tile
+====================  ==========================  ==============================
+Outline               262.44 x 131.22 um          177.12 x 194.40 um
+Row bus heights       from 111.22 um              from 174.42 um (63.168 um
+                                                  higher, whole tracks)
+North-south abutment  not allowed                 allowed: only VDD_AON and VSS
+                                                  reach the north and south edges
+Bumps                 50 um grid centred          4 x 4 at x = 13.56 + 50 i,
+                                                  y = 34.4 + 50 j
+Hand-off names        ``eri_engine``              ``eri_engine_tall`` throughout
+Views                 ``build/final``             ``build/tall/handoff``
+====================  ==========================  ==============================
+
+The tile's views name no cell ``eri_engine``, so both sets can be read into
+one design. The tile's top-row VSS bumps and its VDD_AON bumps lie over the
+band. A column of tiles shares VDD_AON and VSS at the north-south abutment
+and each tile keeps its own VDD_ERI.
+
