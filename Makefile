@@ -633,23 +633,28 @@ $(TALL_PLACED_DEF): $(TALL_RESULTS)/3_place.odb
 $(TALL_GRT_DEF): $(TALL_RESULTS)/5_1_grt.odb
 	$(TALL_FLOW) 5_1_grt.odb.def
 
+# Pictures are drawn full size in the build folder and kept reduced in
+# doc/images (ImageMagick).
 tall-picture: $(TALL_PLACED_DEF)
-	mkdir -p $(dir $(TALL_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TALL_PLACED_DEF) PICTURE_FILE=$(PROJECT_DIR)/$(TALL_PICTURE) \
+	mkdir -p $(TALL_PICTURES) $(dir $(TALL_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TALL_PLACED_DEF) PICTURE_FILE=$(TALL_PICTURES)/placement.png \
 	  $(TALL_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+	convert $(TALL_PICTURES)/placement.png -resize 1000x -colors 128 $(TALL_PICTURE)
 
 tall-picture-routed:
-	mkdir -p $(dir $(TALL_ROUTED_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TALL_FINAL)/eri_engine.def PICTURE_FILE=$(PROJECT_DIR)/$(TALL_ROUTED_PICTURE) \
+	mkdir -p $(TALL_PICTURES) $(dir $(TALL_ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TALL_FINAL)/eri_engine.def PICTURE_FILE=$(TALL_PICTURES)/routed.png \
 	  $(TALL_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed
+	convert $(TALL_PICTURES)/routed.png -resize 1000x -colors 128 $(TALL_ROUTED_PICTURE)
 
 tall-congestion: $(TALL_GRT_DEF)
 	mkdir -p $(TALL_PICTURES)
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(TALL_GRT_DEF) CONGESTION_STEM=$(TALL_PICTURES)/congestion \
 	  $(TALL_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	convert $(TALL_PICTURES)/congestion_All.png -resize 1000x -colors 64 doc/images/tall_congestion.png
 
 # ==========================================================================
 # Tall tile: floorplan check and early sign-off

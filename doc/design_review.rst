@@ -352,3 +352,58 @@ the ECO database, and their results are recorded in ``runs/eco1-01.rst`` and
      - None in the design. The interface states that such an error is lost and that software reads ECC_STATUS before it lowers ``pwr_req``
      - none beyond the document
      - known limit (``eco1.rst``, section 5)
+
+7. Findings on the tall derivative
+==================================
+
+The plan of the tall derivative (``tall.rst``) has the five findings below.
+The plan was amended for each before the layout. The covers ran on the
+tile's layout of ``runs/tall-01.rst`` and in the sign-off run
+``runs/signoff-07.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 26 26 9
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - D1
+     - A 50 um bump grid centred on the 177.12 x 194.40 um die puts its top row at y = 147.2 um, 27 um below the band. No always-on M9 strap lies under the two VDD_AON bumps, so the drop analysis gets no feed points, and with those bumps moved by hand only 3 VDD_ERI and 4 VSS bumps remain (an estimated 3.5 to 4% drop against 2.4%)
+     - high
+     - The tile's own bump grid, 4 x 4 at x = 13.56 + 50 i, y = 34.4 + 50 j, with the top row's power bumps on VDD_AON inside the band: 2 VDD_AON, 6 VDD_ERI and 8 VSS bumps (``flow/tall/bump_sources.py``)
+     - sign-off ``ir`` on each rail; ``make tall-check-ir`` for the south strip's worst node; ``make tall-check-bumps`` for the configuration's feed points
+     - closed (signoff-07)
+   * - D2
+     - The block's floorplan check requires a 2:1 outline with the long side east-west and the table at R90, so it fails on the tile, and a sign-off pass would stand beside a failing own check
+     - medium
+     - The tile has its own floorplan check (``flow/tall/check_floorplan.tcl``): height 1.0 to 1.2 times the width, long side north-south, area at most 34,440 um2, table R0 or MY with its halos and its pins toward the Boys logic, pin sides and order, the exclusive region
+     - ``make tall-check-floorplan`` on the tile, and the block's ``make check-floorplan`` on the block
+     - closed: 22 of 22 on the tile, 4 failures on the block's database; the block's check 21 of 21 on the block, 3 failures on the tile (``runs/tall-01.rst``)
+   * - D3
+     - With only the die size changed, the block's macro script lays the table on its side again and the escape hooks bring back the M4.W.5 markers. Standing it up means editing scripts that releases 1.0 and 1.1 read, and a slip shows only after a whole sign-off run
+     - high
+     - The tile's macro placement, geometry, pins, grid cut-backs, bumps, spares, floorplan check and ECO stage are new files in ``flow/tall``, chosen by its own settings, with no escape hooks. Every file the release builds read stays as at 28ea688
+     - ``make tall-check-frozen`` in CI (fails on a changed byte and on a Makefile tail that assigns a released variable); releases 1.0 and 1.1 rebuilt and their DEFs compared with signoff-06's
+     - closed: both DEFs equal signoff-06's byte for byte (signoff-07)
+   * - D4
+     - The hand-off scripts write ``MACRO eri_engine``, the Liberty cell ``eri_engine`` and ``eri_engine_pins.txt``, so the tile's set would define ``eri_engine`` at 177.12 x 194.40 um beside the block's 262.44 x 131.22 um, and an integrator or a GDS merge gets a duplicate cell or the wrong footprint
+     - high
+     - The tile's views are renamed to ``eri_engine_tall`` throughout (``flow/tall/rename_views.py``), and the renamed netlist is proved equal to the patched RTL with the top names mapped
+     - ``make tall-check-views`` (the block's view checks, then the renamed set against the written one, no view naming ``eri_engine`` as a cell, a timer linking the tile); ``make tall-equiv``
+     - closed (signoff-07)
+   * - D5
+     - The VDD_ERI M7 straps run through the band and the strip to both die edges at the same x in every tile, so in a near-square array one row's switched rail meets the next row's, and a row switched off stays powered from its neighbour
+     - high
+     - The tile's VDD_ERI wires and pin shapes end at the switched region (``flow/tall/grid_openings.tcl``). The block's integration notes state that block tiles must not abut north to south
+     - ``make tall-check-edges`` on the tile's DEF, seen to fail on the block's DEF; in CI on the placed tile
+     - closed: VDD_ERI spans 3.24 to 174.42 um on the tile; the block's DEF fails at both edges (``runs/signoff-07.rst``)
+
+Two risks were noted without a failing case. The south strip's only
+always-on feed is seven 171 um M7 straps, against eleven of 108 um in the
+block, so ``make tall-check-ir`` reports the strip's worst node. About 624
+rows would keep 1 um stubs behind the table: the tile's macro script starts
+those rows east of the table.
