@@ -805,6 +805,6 @@ tall-check-pin-order:
 	python3 tests/tall/pin_order.py $(FINAL_DIR)/eri_engine_pins.txt $(TALL_HANDOFF)/eri_engine_tall_pins.txt
 
 # The release files, the tile's floorplan and its switched straps, in CI
-tall-ci: tall-check-frozen tall-place tall-check-floorplan
+tall-ci: tall-check-frozen tall-place tall-check-floorplan $(TALL_PLACED_DEF)
 	python3 tests/tall/check_edges.py $(TALL_PLACED_DEF)
 	signoff run $(TALL_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/ci-tall

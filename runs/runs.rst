@@ -45,6 +45,10 @@ route-14     final, GDS        not read         not read  not read   not read   
 route-15     final, GDS        +59.9            0         +5.4       not read    0           9,237 um2, 56.2%
 route-16     final, ECO, GDS   +34.2 (flow)     0         +13.2 (flow) not read  0           2,849 hold buffers
 route-17     final, GDS        +65.1            0         +7.5       not read    0           9,188 um2, 56.6%
+tall-01/1    final, GDS        not read         not read  not read   34 edges    78          tall tile, R banks in a row
+tall-01/2    detailed route    not read         not read  not read   not read    793         tall tile, R bank phases
+tall-01/3    final, GDS        +29.6 (flow)     0         +9.3 flow  34 edges    0           tall tile, R bank columns
+tall-01/4    final, GDS        +44.1            0         +8.3       30 edges    0           9,174 um2, 56.6%
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================
 
 Whole sign-off runs have records of their own:
@@ -59,7 +63,11 @@ signoff-04   route-15   SIGNOFF FAIL: 26 passed; ir failed; drc open
 signoff-05   route-17   SIGNOFF OPEN: 27 passed; drc open (pending)
 signoff-06   route-17   release 1.0 SIGNOFF OPEN: 27 passed; drc open;
              eco1-01    ECO 1 SIGNOFF OPEN: 29 passed; drc open
+signoff-07   tall-01/4  tall tile: see ``signoff-07.rst``
 ===========  =========  ==================================================
 
 ECO 1 is recorded in ``eco1-01.rst``: the stage on the release 1.0 final
 database, its checks before sign-off and the new bench run on release 1.0.
+The tall tile's layouts are recorded in ``tall-01.rst``; the slacks of
+tall-01/4 are sign-off's, from a run on the working build before
+signoff-07.
