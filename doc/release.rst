@@ -94,3 +94,37 @@ added.
   outstanding, or a closure stalls it (``interface.rst`` section 6.1).
 * The results of the quartets taken before the closure leave unmarked, so
   software discards the whole batch.
+
+5. Release 1.2
+==============
+
+Release 1.2 adds the tall derivative ``eri_engine_tall`` (``tall.rst``):
+release 1.1's netlist laid out in a 177.12 x 194.40 um tile, with the Boys
+table upright, for arrays that place engines in rows and columns. The
+block and its releases 1.0 and 1.1 are unchanged. Every file that their
+builds read is as at commit 28ea688, and both still build to the same DEFs
+(signoff-07).
+
+The tile's hand-off set holds the same sixteen views as the block's, named
+``eri_engine_tall`` throughout, written into ``build/tall/handoff`` by
+``make tall-handoff-views`` and checked by ``make tall-check-views``. Its
+ports, pin sides, row bus order and layers, constraints, UPF and power
+sequence are the block's. Its row bus pins sit 63.168 um higher, its bumps
+lie on their own grid, and its VDD_ERI straps end at the switched region,
+so tiles may abut north to south (``integration.rst``, section 6).
+
+The tile is signed off: SIGNOFF PASS in signoff-07, with no pending row.
+
+6. Known limits of release 1.2
+==============================
+
+The tile keeps every known limit of release 1.1 that does not follow from
+the layout (sections 2 and 4). Those of its layout are listed below.
+
+- Global routing ends with 30 gcell edges one track over the derated
+  capacity; detailed routing closes with no violation.
+- Hold is +8.3 ps at the fast corner, under the 10 ps repair margin, and
+  the VSS and VDD_ERI drops are 2.25% and 2.15% of the 2.4% limit.
+- The DRC deck ran on 72 of the tile's 360 windows.
+- The memories have typical timing views only, so paths through them and
+  their power are estimates, as in the block.

@@ -35,3 +35,21 @@ eri_engine_eco1,setup_slack_ns,0.065128
 eri_engine_eco1,synth_cells,55642
 eri_engine_eco1,timed_endpoints,67599
 eri_engine_eco1,wire_length_um,568319
+eri_engine_tall,bench_lanes,1
+eri_engine_tall,bench_peak_end_ns,113625
+eri_engine_tall,bench_peak_start_ns,24567
+eri_engine_tall,bench_pppp_cycles,652
+eri_engine_tall,cell_area_um2,9173.75
+eri_engine_tall,core_area_um2,34432.1
+eri_engine_tall,die_area_um2,34432.1
+eri_engine_tall,excepted_endpoints,1282
+eri_engine_tall,exceptions,15
+eri_engine_tall,hold_slack_ns,0.008334
+eri_engine_tall,max_delays_ns,12.25
+eri_engine_tall,period_ns,1.25
+eri_engine_tall,power_mw,67.9035
+eri_engine_tall,pppp_cycles_at_two_lanes,326
+eri_engine_tall,setup_slack_ns,0.044117
+eri_engine_tall,synth_cells,55642
+eri_engine_tall,timed_endpoints,67599
+eri_engine_tall,wire_length_um,552377
