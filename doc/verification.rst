@@ -535,7 +535,31 @@ Fault                        Change                                      Fails
 The new run also fails on the release 1.0 netlists, which shows that it
 needs the change (``runs/eco1-01.rst``).
 
-11. Not covered
+11. The tall tile
+=================
+
+The tile carries release 1.1's function and netlist, so its sign-off runs
+the same testbench, netlist simulations, coverage and mutants on the
+patched copy. Its own checks cover the layout and the renamed views. Each
+check below was seen to fail on a bad input.
+
+=========================  =========================================  ====================================
+Check                      Passes on the tile when                    Seen to fail on
+=========================  =========================================  ====================================
+``tall-check-floorplan``   outline, table, pins, region and scan      the block's database (4 items)
+                           meet the tile's plan
+``tall-check-edges``       no VDD_ERI shape reaches the north or      the block's DEF (both edges)
+                           south edge
+``tall-check-frozen``      the release files equal commit 28ea688     one changed byte, a Makefile tail
+                                                                      that assigns a released variable
+``tall-check-views``       the renamed views differ from those        a view with the old name left in,
+(name checks)              written only in the cell name              a GDS with the old top
+``tall-check-pin-order``   the row bus order is the block's           one bit out of order
+``tall-check-ir``          each rail within 2.4%, strip reported      a lower limit, missing node files
+``tall-equiv``             the equivalence check proves every point   release 1.0's netlist (no proof)
+=========================  =========================================  ====================================
+
+12. Not covered
 ===============
 
 The testbench leaves the cases below to other checks or open. A fall of
