@@ -83,3 +83,13 @@ band.
 Detailed routing resolves them with no violation. A scratch run moved banks
 2 and 3 to the next gcell boundary (crossbar 14.22 um), which left 18 edges
 but 234 router violations, so it was not taken.
+
+5. Early sign-off
+=================
+
+``signoff run signoff/eri_engine_tall.toml --early`` on run 1's placed DEF,
+before its routing, and ``make tall-early`` on run 4's placed DEF both
+ended in SIGNOFF PARTIAL with 5 of 5 passed (lock, placement, exceptions,
+constrained, sdc). Sign-off's full run on run 4's working build, before
+signoff-07, passed every check but record, which had no row yet: setup
++44.1 ps, hold +8.3 ps, IR 2.25% at most, drc 3 of 3.
