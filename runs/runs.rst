@@ -63,7 +63,8 @@ signoff-04   route-15   SIGNOFF FAIL: 26 passed; ir failed; drc open
 signoff-05   route-17   SIGNOFF OPEN: 27 passed; drc open (pending)
 signoff-06   route-17   release 1.0 SIGNOFF OPEN: 27 passed; drc open;
              eco1-01    ECO 1 SIGNOFF OPEN: 29 passed; drc open
-signoff-07   tall-01/4  tall tile: see ``signoff-07.rst``
+signoff-07   tall-01/4  tall tile SIGNOFF PASS: 28 passed
+             tall-01/4  tall tile --release SIGNOFF PASS: 29 passed
 ===========  =========  ==================================================
 
 ECO 1 is recorded in ``eco1-01.rst``: the stage on the release 1.0 final

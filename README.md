@@ -8,16 +8,63 @@ switched datapath domain (VDD_ERI) and an always-on domain (VDD_AON) that
 carries a 544-bit row bus through two flip-flop stages, the APB register
 file, the power controller and the output clamps.
 
-![routed block](doc/images/routed.png)
+| Block, 262.44 x 131.22 um (release 1.0 and 1.1) | Tall tile `eri_engine_tall`, 177.12 x 194.40 um (release 1.2) |
+|---|---|
+| ![routed block](doc/images/routed.png) | ![routed tall tile](doc/images/tall_routed.png) |
 
-The picture shows the routed block of signoff-05, commit `ff364bc` (262.44 x 131.22 um,
-`make picture-routed`): the always-on band along the north edge, the Boys
+The left picture shows the routed block of signoff-05, commit `ff364bc`
+(`make picture-routed`): the always-on band along the north edge, the Boys
 table on its side under it, the four E buffers at the west, the R banks
-around the crossbar and the output buffer at the east end. The placement
-picture is `doc/images/placement.png`, the band's M6 congestion map
-`doc/images/congestion_m6.png`.
+around the crossbar and the output buffer at the east end. The right one
+shows the tall tile of signoff-07, commit `6c365ec`
+(`make tall-picture-routed`): the band along the north edge, the Boys table
+upright against the west edge, the E buffers in two columns, the R banks
+in two columns around the crossbar and the output buffer at the south-east
+corner. The placement pictures are `doc/images/placement.png` and
+`doc/images/tall_placement.png`, the congestion maps
+`doc/images/congestion_m6.png` and `doc/images/tall_congestion.png`.
 
 ## Status
+
+**Release 1.2** is declared at commit `6c365ec`, the commit that signoff-07
+built; later commits change documents, records, pictures and the CI target
+only. It adds the tall derivative `eri_engine_tall` (`doc/tall.rst`):
+release 1.1's netlist in a 177.12 x 194.40 um tile for accelerators that
+place engines in a near-square array. The tile's outline lets the 166.6 um
+Boys table stand in the orientation its abstract is drawn for, with its M4
+pins reached straight out along M4. Function, limits, power intent,
+constraints, ports and the row bus order are release 1.1's; the row bus
+pins sit 63.168 um higher, at the same place in the band. The VDD_ERI
+straps end at the switched region, so tiles may abut north to south, which
+block tiles must not (`doc/integration.rst`).
+
+The tile is **signed off**. In signoff-07 (a clean checkout of `6c365ec`),
+`make signoff-tall SIGNOFF_RECORD=--record SIGNOFF_JOBS=6` gave
+SIGNOFF PASS (28 passed, no pending row) and every own check passed, and
+`signoff run signoff/eri_engine_tall.toml --release` on that build gave
+SIGNOFF PASS (29 passed, `record` among them). In the same run releases 1.0 and 1.1 were rebuilt, and
+their DEFs equal signoff-06's byte for byte. The three-part
+`make signoff` was not run: it takes about four hours.
+
+| Target | Specification | Tile, measured | Run |
+|---|---|---|---|
+| Outline | at most 34,440 um2, 1.0 to 1.2 times as tall as wide | 177.12 x 194.40 um, 34,432 um2, 1.098 | signoff-07 (`goals`), `make tall-check-floorplan` |
+| Setup, three modes, SS | no violation | +44.1 ps (shift +5.09 ns) | signoff-07 (`slack`) |
+| Hold, three modes, FF | no violation | +8.3 ps | signoff-07 (`slack`) |
+| DRC | no class beyond a stock block's | none, in 72 of 360 windows (the block's M4.W.5 markers are gone) | signoff-07 (`drc`) |
+| Router violations, global route overflow | none | 0 violations; 30 gcell edges one track over | signoff-07 (`routing`), `runs/tall-01.rst` |
+| Static IR drop, each rail | at most 2.4% | VDD_AON 1.65%, VDD_ERI 2.15%, VSS 2.25%; south strip 0.51% and 1.00% | signoff-07 (`ir`), `make tall-check-ir` |
+| Switched straps | none at the north or south edge | VDD_ERI from 3.24 to 174.42 um | `make tall-check-edges` in signoff-07 |
+| Cells, utilization | | 55,642 at synthesis, 64,012 after routing, 56.1% | signoff-07 (`size`), `make tall-check-final` |
+| SLVT share | at most 35% | 5.5% | `make tall-check-final` in signoff-07 |
+| Power at the (dd\|dd) window | | 67.9 mW | signoff-07 (`power`) |
+| Hand-off set | named `eri_engine_tall` throughout | 16 views; 7 of 7 view checks, 5 of 5 name checks; netlist proved equal to the patched RTL | `make tall-check-views`, `tall-equiv` in signoff-07 |
+
+The hand-off set of the tile is in `build/tall/handoff` (`make
+tall-handoff-views`). The tile's result shows that this netlist, with the
+Boys table upright, leaves no DRC marker in the sampled windows. It does
+not change the block: the block's 2:1 layout still lies the table on its
+side and stays unsigned on M4.W.5, as below.
 
 **Release 1.1** is declared at commit `28ea688`, the commit that signoff-06
 built; later commits change documents and records only. It is release 1.0
@@ -48,7 +95,8 @@ checkout of `28ea688`) signs off both configurations:
 |---|---|
 | release 1.0, `signoff/eri_engine.toml` | SIGNOFF OPEN: 27 passed; open: drc (pending M4.W.5) |
 | ECO 1, `signoff/eri_engine_eco1.toml` | SIGNOFF OPEN: 29 passed; open: drc (pending M4.W.5) |
-| ECO 1 with `--release`, same build | SIGNOFF FAIL: 29 passed; failed: drc (the pending item) and record (run beside the first part, before the ECO's rows were recorded; not repeated) |
+| ECO 1 with `--release`, same build | SIGNOFF FAIL: 29 passed; failed: drc (the pending item) and record (run beside the first part, before the ECO's rows were recorded) |
+| ECO 1 with `--release`, repeated on that build (signoff-07, section 5) | SIGNOFF FAIL: 29 passed, record among them; failed: drc (the pending item) and lock (the checkout of `a9da93f` predates the tile's limits file) |
 
 ECO 1 against release 1.0 (signoff-06, `frozen` and `goals`): 0 cells
 added, removed, moved or resized, filler included; ports, pins, pin order,
@@ -64,7 +112,7 @@ fails on the release 1.0 RTL and on both release 1.0 netlists
 ECO database into `build/eco1/final` (`make eco1-handoff-views`, 16 views,
 `make eco1-check-views` 7 of 7 in signoff-06).
 
-Neither release is **signed off**. The one open item, in
+Neither block release (1.0, 1.1) is **signed off**. The one open item, in
 `signoff/pending` for both configurations, is the DRC deck's M4.W.5 rule
 at the Boys table's escape vias (12 markers in the sampled windows). The
 table lies on its side, because the 2:1 outline is lower than the table is
@@ -141,12 +189,29 @@ digits shown there.
 
 **Open and weak points.**
 
+- Tall tile: global routing ends with 30 gcell edges one track over the
+  derated capacity, 20 of them at the pin edge of R banks 2 and 3 and 8 in
+  the band; detailed routing closes with no violation. Moving the banks to
+  the next gcell boundary left 18 edges but 234 router violations
+  (`runs/tall-01.rst`).
+- Tall tile: hold is +8.3 ps at the fast corner, under the 10 ps repair
+  margin, and the VSS and VDD_ERI drops (2.25% and 2.15%) leave little of
+  the 2.4% limit.
+- Tall tile: the RTL match rests 466 compare points on random cycles (the
+  Boys table's ECC flags among them, 300 in signoff-06); `make tall-equiv`
+  proves the hand-off netlist equal to the patched RTL.
+- The block's layout scripts hold as border nets the nets of repair buffers
+  added at the floorplan, even once those buffers are sorted into the
+  switched group (399 such nets in release 1.0's database). The tile
+  releases them in its own detailed placement hook; the released block
+  keeps them, as released.
 - Sign-off's DRC: the Boys table's 92 escape-via pads run 0.024 um wide
   north-south on M4, under the deck's 44 nm horizontal width (pending).
   The router's own rule check reports the same pads as RightWayOnGridOnly
   markers; sign-off's routing check and OpenROAD's rule check report
   nothing there.
-- The DRC deck ran on 76 of the die's 378 windows, as sign-off draws them.
+- The DRC deck ran on 76 of the die's 378 windows, as sign-off draws them,
+  and on 72 of the tile's 360.
 - Hold slack is +7.5 ps at the fast corner, under the 10 ps repair margin;
   VSS drop (1.86%) leaves little of the 2.4% limit.
 - The RTL match is not a full proof. Its prover was stopped at the default
@@ -192,8 +257,11 @@ which runs `make ci`: the model's accuracy check, the unit tests, the
 sign-off checks `lock,design,bench,coverage,mutants`, the layout flow through
 placement with its checks, equivalence, the early sign-off checks, and for
 ECO 1 the patched unit tests and the ECO configuration's
-`lock,design,bench`. It took 17 minutes on a clean checkout of commit
-`28ea688` with an empty HOME.
+`lock,design,bench`, and then `make tall-ci`: the release files compared
+with commit `28ea688`, the tile's placement, its floorplan check, its
+switched straps on the placed DEF and its configuration's `lock,design`.
+It took 20 minutes on a clean checkout of commit `02a53af` with an empty
+HOME.
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
@@ -208,9 +276,10 @@ placement and supply checks, floorplan check, the four netlist simulations,
 checks) and after it ECO 1 (its `signoff run` with the comparison against
 release 1.0, the patched unit tests, the spare check with the used spares,
 placement, isolation, netlist simulations, hand-off views and their
-checks, and the path slacks), and fails if any part fails. Each part's log
-is in `build/signoff/logs`. It took 166 minutes (signoff-06) at six
-jobs. Each stage of the layout runs again only when the content of its
+checks, and the path slacks) and then the tall tile (`make signoff-tall`:
+its `signoff run` and its own checks), and fails if any part fails. Each
+part's log is in `build/signoff/logs`. The first two parts took 166
+minutes (signoff-06) and the tile's 83 (signoff-07) at six jobs. Each stage of the layout runs again only when the content of its
 inputs changes.
 
 The project needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`) with
@@ -254,6 +323,16 @@ their versions and the step each runs are listed in `tools/README.rst`.
 | `make eco1-release-miss` | the ECO's bench on the release 1.0 netlists, where `ecc_restart` must fail |
 | `make eco1-picture` | the touched nets around the spare cluster (`doc/images/eco1.png`) |
 | `make signoff-eco1` | the ECO's sign-off and its own checks, the second part of `make signoff` |
+| `make tall-place`, `tall-layout` | the tall tile's placement, and its layout to the final DEF, GDS and netlist in `build/tall/final` |
+| `make tall-check-floorplan` | the tile's floorplan check (outline, table, pins, region, scan) |
+| `make tall-picture`, `tall-picture-routed`, `tall-congestion` | the tile's pictures in `doc/images` |
+| `make tall-early` | sign-off's early checks on the tile's placed DEF |
+| `make tall-handoff-views`, `tall-check-views` | the tile's views, renamed to `eri_engine_tall` in `build/tall/handoff`, and their checks |
+| `make tall-equiv` | the renamed netlist proved equal to the patched RTL |
+| `make tall-check-edges`, `tall-check-bumps`, `tall-check-ir` | switched straps at the edges, feed points, drop at the south strip |
+| `make tall-check-frozen` | the files of releases 1.0 and 1.1 against commit `28ea688` |
+| `make signoff-tall` | the tile's sign-off and its own checks, the third part of `make signoff` |
+| `make tall-ci` | the tile's CI steps |
 
 ## Documents
 
@@ -263,9 +342,11 @@ their versions and the step each runs are listed in `tools/README.rst`.
 - `doc/microarchitecture.rst`: modules, internal interfaces and memory
   layouts.
 - `doc/integration.rst`: abutment, bump map and feed points, power
-  sequence, hand-off views.
-- `doc/release.rst`: releases 1.0 and 1.1, their contents and known limits.
+  sequence, hand-off views, the tall tile's differences.
+- `doc/release.rst`: releases 1.0, 1.1 and 1.2, their contents and known
+  limits.
 - `doc/eco1.rst`: ECO 1, the metal-only change of release 1.1.
+- `doc/tall.rst`: the tall derivative tile of release 1.2.
 - `doc/design_review.rst`: review findings, fixes and covering tests.
 - `doc/verification.rst`: the test plan.
 - `runs/runs.rst`: the layout and sign-off runs and their records.
