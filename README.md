@@ -27,7 +27,7 @@ corner. The placement pictures are `doc/images/placement.png` and
 ## Status
 
 **Release 1.2** is declared at commit `6c365ec`, the commit that signoff-07
-built; later commits change documents, records, pictures and the CI target
+built; later commits change documents, records, pictures, the picture and CI targets
 only. It adds the tall derivative `eri_engine_tall` (`doc/tall.rst`):
 release 1.1's netlist in a 177.12 x 194.40 um tile for accelerators that
 place engines in a near-square array. The tile's outline lets the 166.6 um
