@@ -112,3 +112,35 @@ tall-equiv:
 	  -e "s|@THREADS@|$(TALL_EQUIV_THREADS)|" tools/eqcheck_tall.yaml > $(TALL_EQUIV_DIR)/job.yaml
 	cd $$(realpath $(TALL_EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -3 eqcheck.out; exit $$status
+
+# ==========================================================================
+# 900 MHz grade: synthesis
+# ==========================================================================
+# The patched RTL at core_clk 1.111 ns, at the synthesis's high effort.
+F900_SYNTH_SCRIPT = tools/synth_f900.tcl
+F900_SYNTH_CMD     = SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_SDC=$(F900_SDC) \
+                     gatesyn $(F900_SYNTH_SCRIPT)
+
+# ==========================================================================
+# 900 MHz grade: equivalence of the hand-off netlist
+# ==========================================================================
+# As for the tile: the patched RTL under its own top against the grade's
+# renamed hand-off netlist, module eri_engine_tall_f900, with the hints of
+# the grade's synthesis.
+F900_EQUIV_DIR      = $(BUILD_DIR)/f900/equiv
+F900_EQUIV_NETLIST  = $(F900_HANDOFF)/eri_engine_tall_f900.v
+F900_EQUIV_THREADS  = 4
+
+.PHONY: f900-equiv
+f900-equiv:
+	rm -rf $(F900_EQUIV_DIR)
+	mkdir -p $(F900_EQUIV_DIR)/in
+	gatesyn ref --top eri_engine -G CONTRACTION_LANES=$(LANES) --ignore-assertions --threads $(F900_EQUIV_THREADS) \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(F900_EQUIV_DIR)/in/ref.v $(ECO1_RTL) > $(F900_EQUIV_DIR)/ref.log 2>&1
+	python3 tests/tall/remove_ports.py $(F900_EQUIV_NETLIST) $(F900_EQUIV_DIR)/in/net.v \
+	  --module eri_engine_tall_f900 --port scan_out
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@STAGES@|$$(realpath $(F900_DIR)/synth/stages)|" \
+	  -e "s|@THREADS@|$(F900_EQUIV_THREADS)|" tools/eqcheck_f900.yaml > $(F900_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(F900_EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; exit $$status
