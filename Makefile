@@ -808,3 +808,335 @@ tall-check-pin-order:
 tall-ci: tall-check-frozen tall-place tall-check-floorplan $(TALL_PLACED_DEF)
 	python3 tests/tall/check_edges.py $(TALL_PLACED_DEF)
 	signoff run $(TALL_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/ci-tall
+
+# ==========================================================================
+# 900 MHz grade: synthesis
+# ==========================================================================
+# eri_engine_tall_f900 is the tall tile with core_clk at 1.111 ns: release
+# 1.1's function (the patched RTL) synthesized again at the new period, in
+# release 1.2's footprint. Its files are in flow/f900 and its results in
+# build/f900; the tile's scripts serve where they need no change.
+F900_DIR      = $(BUILD_DIR)/f900
+F900_SDC      = $(PROJECT_DIR)/flow/f900/eri_engine_tall_f900.sdc
+F900_NETLIST  = $(F900_DIR)/synth/eri_engine.v
+STAGE_f900synth = $(ECO1_RTL) $(F900_SDC) $(F900_SYNTH_SCRIPT) tools/flow.mk
+
+.PHONY: f900-synth
+f900-synth: $(F900_NETLIST)
+
+$(STAMP_DIR)/f900synth.sha: $(ECO1_APPLIED)
+
+$(F900_NETLIST): $(STAMP_DIR)/f900synth.sha
+	mkdir -p $(F900_DIR)
+	$(F900_SYNTH_CMD) $(F900_DIR)/synth $(LANES) $(ECO1_RTL) > $(F900_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(F900_DIR)/synth.log; exit 1)
+
+# ==========================================================================
+# 900 MHz grade: layout
+# ==========================================================================
+# The tile's floorplan, scripts and hooks on the grade's netlist and
+# constraints; files of flow/f900 stand in where the grade differs.
+F900_WORK     = $(F900_DIR)/flow
+F900_RESULTS  = $(F900_WORK)/results/asap7/eri_engine/base
+F900_REPORTS  = $(F900_WORK)/reports/asap7/eri_engine/base
+F900_LOGS     = $(F900_WORK)/logs/asap7/eri_engine/base
+F900_FLOW     = $(FLOW_CMD) DESIGN_CONFIG=$(PROJECT_DIR)/flow/f900/config.mk \
+                WORK_HOME=$(F900_WORK) SYNTH_NETLIST_FILES=$(F900_NETLIST)
+F900_SETTINGS = flow/f900/config.mk flow/tall/config.mk tools/flow.mk $(F900_SDC) flow/eri_engine.upf \
+                flow/scripts/domains.tcl flow/tall/domains.tcl flow/tall/geometry.tcl
+STAGE_f900place = $(F900_NETLIST) $(F900_SETTINGS) \
+                  $(addprefix flow/scripts/,protect.tcl regions.tcl scan_swap.tcl stitch.tcl \
+                    scan_stitch.tcl sort_domains.tcl) \
+                  $(addprefix flow/tall/,macros.tcl pins.tcl grid_openings.tcl \
+                    scan_swap.tcl scan_stitch.tcl spares.tcl sort_domains.tcl) \
+                  $(addprefix flow/f900/,pdn.tcl row_sinks.tcl row_tree.txt)
+STAGE_f900cts   = $(F900_SETTINGS) flow/scripts/cts.tcl flow/scripts/cts_repair.tcl flow/f900/cts_repair.tcl \
+                  flow/f900/row_tree.tcl flow/f900/row_tree.txt
+STAGE_f900route = $(F900_SETTINGS) flow/scripts/route_supplies.tcl
+STAGE_f900final = $(F900_SETTINGS) flow/scripts/final.tcl
+
+.PHONY: f900-place f900-cts f900-route f900-final
+f900-place: $(F900_RESULTS)/3_place.odb
+f900-cts:   $(F900_RESULTS)/4_cts.odb
+f900-route: $(F900_RESULTS)/5_route.odb
+f900-final: $(F900_RESULTS)/6_final.gds
+
+$(STAMP_DIR)/f900place.sha: $(F900_NETLIST)
+
+$(F900_RESULTS)/3_place.odb: $(STAMP_DIR)/f900place.sha
+	$(F900_FLOW) place
+
+$(F900_RESULTS)/4_cts.odb: $(F900_RESULTS)/3_place.odb $(STAMP_DIR)/f900cts.sha
+	$(F900_FLOW) do-cts
+
+$(F900_RESULTS)/5_route.odb: $(F900_RESULTS)/4_cts.odb $(STAMP_DIR)/f900route.sha
+	$(F900_FLOW) do-route
+
+$(F900_RESULTS)/6_final.gds: $(F900_RESULTS)/5_route.odb $(STAMP_DIR)/f900final.sha
+	$(F900_FLOW) do-final do-gds
+
+# ==========================================================================
+# 900 MHz grade: timing repair on the routed tile and the final layout
+# ==========================================================================
+F900_ECO_REPORT = $(F900_REPORTS)/eco.rpt
+F900_ECO_ODB    = $(F900_RESULTS)/5_4_eco.odb
+F900_FINAL      = $(F900_DIR)/final
+F900_ODB        = $(F900_RESULTS)/6_final.odb
+STAGE_f900eco   = $(F900_SETTINGS) flow/tall/eco.tcl
+
+.PHONY: f900-eco f900-layout
+f900-eco: $(F900_ECO_REPORT)
+f900-layout: $(F900_FINAL)/eri_engine.def
+
+$(F900_ECO_REPORT): $(F900_RESULTS)/5_route.odb $(STAMP_DIR)/f900eco.sha
+	ECO_SDC_FILE=$(F900_SDC) \
+	  $(F900_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tall/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  || { [ ! -f $@ ] || mv -f $@ $(@:.rpt=-failed.rpt); exit 1; }
+	if [ -f $(F900_ECO_ODB) ]; then \
+	  cp -p $(F900_ECO_ODB) $(F900_RESULTS)/5_route.odb; \
+	  cp -p $(F900_RESULTS)/5_4_eco.sdc $(F900_RESULTS)/5_route.sdc; \
+	elif ! cmp -s $(F900_RESULTS)/5_3_fillcell.odb $(F900_RESULTS)/5_route.odb; then \
+	  cp -p $(F900_RESULTS)/5_3_fillcell.odb $(F900_RESULTS)/5_route.odb; \
+	  cp -p $(F900_RESULTS)/5_1_grt.sdc $(F900_RESULTS)/5_route.sdc; \
+	fi
+
+$(F900_RESULTS)/6_final.gds: $(F900_ECO_REPORT)
+
+$(F900_FINAL)/eri_engine.def: $(F900_RESULTS)/6_final.gds
+	mkdir -p $(F900_FINAL)
+	cp $(F900_RESULTS)/6_final.def $(F900_FINAL)/eri_engine.def
+	cp $(F900_RESULTS)/6_final.gds $(F900_FINAL)/eri_engine.gds
+	cp $(F900_RESULTS)/6_final.v $(F900_FINAL)/eri_engine.v
+
+# ==========================================================================
+# 900 MHz grade: the first drop run, on release 1.2's layout
+# ==========================================================================
+# Sign-off's power and drop at the grade's period and macro powers, on the
+# tile's final database, to find the nodes over the limit before the grid
+# changes. Prints the check's lines.
+F900_CONFIG   = signoff/eri_engine_tall_f900.toml
+F900_PROBE    = $(BUILD_DIR)/signoff/f900-on-tall
+
+.PHONY: f900-ir-on-tall
+f900-ir-on-tall:
+	@mkdir -p $(F900_DIR)
+	@sed -e 's|^synth = .*|synth = "build/eco1/synth/eri_engine.v"|' \
+	  -e 's|^def   = .*|def   = "build/tall/final/eri_engine.def"|' \
+	  -e 's|^gds   = .*|gds   = "build/tall/final/eri_engine.gds"|' $(F900_CONFIG) > $(F900_DIR)/on_tall.toml
+	signoff run $(F900_DIR)/on_tall.toml --only power,ir -j $(THREADS) --out $(F900_PROBE) \
+	  > $(F900_DIR)/on_tall.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|SIGNOFF)|^ +(fail|pass) " $(F900_DIR)/on_tall.log; exit $$status
+
+# ==========================================================================
+# 900 MHz grade: pictures and congestion
+# ==========================================================================
+F900_PLACED_DEF     = $(F900_RESULTS)/3_place.odb.def
+F900_GRT_DEF        = $(F900_RESULTS)/5_1_grt.odb.def
+F900_PICTURES       = $(F900_DIR)/pictures
+
+.PHONY: f900-picture f900-picture-routed f900-congestion
+$(F900_PLACED_DEF): $(F900_RESULTS)/3_place.odb
+	$(F900_FLOW) 3_place.odb.def
+
+$(F900_GRT_DEF): $(F900_RESULTS)/5_1_grt.odb
+	$(F900_FLOW) 5_1_grt.odb.def
+
+f900-picture: $(F900_PLACED_DEF)
+	mkdir -p $(F900_PICTURES) doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(F900_PLACED_DEF) PICTURE_FILE=$(F900_PICTURES)/placement.png \
+	  $(F900_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+	convert $(F900_PICTURES)/placement.png -resize 1000x -colors 128 doc/images/f900_placement.png
+
+f900-picture-routed:
+	mkdir -p $(F900_PICTURES) doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(F900_FINAL)/eri_engine.def PICTURE_FILE=$(F900_PICTURES)/routed.png \
+	  $(F900_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed
+	convert $(F900_PICTURES)/routed.png -resize 1000x -colors 128 doc/images/f900_routed.png
+
+f900-congestion: $(F900_GRT_DEF)
+	mkdir -p $(F900_PICTURES) doc/images
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(F900_GRT_DEF) CONGESTION_STEM=$(F900_PICTURES)/congestion \
+	  $(F900_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	convert $(F900_PICTURES)/congestion_All.png -resize 1000x -colors 64 doc/images/f900_congestion.png
+
+# ==========================================================================
+# 900 MHz grade: floorplan check and early sign-off
+# ==========================================================================
+F900_EARLY_DIR = $(BUILD_DIR)/signoff/f900-early
+
+.PHONY: f900-check-floorplan f900-early
+f900-check-floorplan:
+	$(F900_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tall/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+f900-early: $(F900_PLACED_DEF)
+	signoff run $(F900_CONFIG) --early $(F900_PLACED_DEF) --out $(F900_EARLY_DIR)
+
+# ==========================================================================
+# 900 MHz grade: own checks on the final database
+# ==========================================================================
+F900_CHECKS = $(F900_DIR)/checks
+
+.PHONY: f900-check-place f900-netlist f900-check-final f900-check-spares f900-hold-classes
+.PHONY: f900-check-edges f900-check-bumps f900-check-frozen
+f900-check-place:
+	@mkdir -p $(F900_CHECKS)
+	@for mode in func_on func_off shift flow; do \
+	  env CHECK_ODB=$(F900_ODB) CHECK_SDC=$(F900_SDC) CHECK_LEFS="$(CHECK_LEFS)" \
+	  CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_DIR=$(F900_CHECKS) FLOORPLAN_TCL_DIR=flow/tall \
+	  $$( [ $$mode = flow ] || echo SIGNOFF_MODE=$$mode ) \
+	  $$( [ $$mode = func_on ] || echo CHECK_SDC_ONLY=1 ) \
+	  $(PLACE_CHECK_CMD) flow/scripts/check_place.tcl > $(F900_CHECKS)/place_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) " $(F900_CHECKS)/place_$$mode.log | sed "s/^/$$mode: /"; \
+	  if grep -qE "\[WARNING STA-[0-9]+\].*(not found|no .* match)" $(F900_CHECKS)/place_$$mode.log; then \
+	    echo "$$mode: FAIL  sdc/names  a constraint matches nothing"; status=1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The simulator's netlist runs: the kit's cell models take no clock, so
+# the grade's four runs are those of the tile on the grade's netlist.
+f900-netlist:
+	$(MAKE) --no-print-directory netlist NETLIST_DB=$(F900_ODB) NETLIST_DIR=$(F900_DIR)/netlist \
+	  SCAN_REPORT=$(F900_REPORTS)/scan_chains.rpt
+
+f900-check-final:
+	$(F900_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final
+
+f900-check-spares:
+	$(F900_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
+
+f900-hold-classes:
+	$(F900_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
+
+f900-check-edges:
+	python3 tests/tall/check_edges.py $(F900_FINAL)/eri_engine.def
+
+f900-check-bumps:
+	@mkdir -p $(F900_CHECKS)
+	python3 flow/tall/bump_sources.py $(F900_FINAL)/eri_engine.def > $(F900_CHECKS)/sources.txt
+	grep "^sources\." $(F900_CONFIG) | diff - $(F900_CHECKS)/sources.txt \
+	  && echo "PASS  feed points  $(F900_CONFIG) equals the bump script's on the final DEF"
+
+# Every file that the release 1.0, 1.1 and 1.2 builds read, as released
+f900-check-frozen:
+	python3 tests/f900/check_frozen.py
+
+# ==========================================================================
+# 900 MHz grade: hand-off views under the grade's name
+# ==========================================================================
+# The block's view scripts on the grade's database and constraints, one
+# corner and one mode a session; the set takes eri_engine_tall_f900
+# throughout.
+F900_VIEWS   = $(F900_DIR)/views
+F900_HANDOFF = $(F900_DIR)/handoff
+
+.PHONY: f900-handoff-views f900-check-views
+f900-handoff-views:
+	$(MAKE) --no-print-directory handoff-views SDC=$(F900_SDC) HANDOFF_DIR=$(F900_VIEWS) HANDOFF_RESULTS=$(F900_RESULTS)
+	python3 flow/f900/rename_views.py $(F900_VIEWS) $(F900_HANDOFF)
+
+f900-check-views:
+	@failed=""; \
+	$(MAKE) --no-print-directory check-views SDC=$(F900_SDC) HANDOFF_DIR=$(F900_VIEWS) HANDOFF_DB=$(F900_ODB) \
+	  VIEWS_WORK=$(F900_CHECKS)/views || failed="$$failed views"; \
+	python3 tests/f900/check_names.py $(F900_VIEWS) $(F900_HANDOFF) --work $(F900_CHECKS)/names \
+	  --timer "$(VIEWS_TIMER)" || failed="$$failed names"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# ==========================================================================
+# 900 MHz grade: footprint against release 1.2
+# ==========================================================================
+# The abstract equals release 1.2's but for its name; the models keep
+# row_clk's mean insertion delay within 4 ps of release 1.2's, and state
+# core_clk's and apb_clk's beside it; the row bus keeps its order. Each
+# check runs on release 1.2's hand-off set in build/tall/handoff
+# (make tall-handoff-views), and each is also run on a bad input, which
+# it must fail: a pin moved by one M4 track, a row_clk model shifted by
+# 5 ps.
+F900_MODELS_LIMIT = 4
+
+.PHONY: f900-check-abstract f900-check-models f900-check-pin-order f900-check-footprint f900-footprint-bad
+f900-check-abstract:
+	python3 tests/f900/compare_abstract.py $(TALL_HANDOFF)/eri_engine_tall.lef eri_engine_tall \
+	  $(F900_HANDOFF)/eri_engine_tall_f900.lef eri_engine_tall_f900
+
+f900-check-models:
+	@mkdir -p $(F900_CHECKS)
+	python3 tests/f900/compare_models.py $(TALL_HANDOFF) eri_engine_tall $(F900_HANDOFF) eri_engine_tall_f900 \
+	  --limit-ps $(F900_MODELS_LIMIT) > $(F900_CHECKS)/models.txt; status=$$?; cat $(F900_CHECKS)/models.txt; exit $$status
+
+f900-check-pin-order:
+	python3 tests/tall/pin_order.py $(TALL_HANDOFF)/eri_engine_tall_pins.txt $(F900_HANDOFF)/eri_engine_tall_f900_pins.txt
+
+f900-check-footprint: f900-check-abstract f900-check-models f900-check-pin-order f900-footprint-bad
+
+# Both checks must fail on a bad copy of the grade's views.
+F900_BAD = $(F900_CHECKS)/bad
+f900-footprint-bad:
+	@rm -rf $(F900_BAD) && mkdir -p $(F900_BAD)
+	@python3 tests/f900/bad_views.py $(F900_HANDOFF) eri_engine_tall_f900 $(F900_BAD)
+	@if python3 tests/f900/compare_abstract.py $(TALL_HANDOFF)/eri_engine_tall.lef eri_engine_tall \
+	  $(F900_BAD)/eri_engine_tall_f900.lef eri_engine_tall_f900 > $(F900_BAD)/abstract.txt; then \
+	  echo "FAIL  footprint checks  the abstract comparison passes a moved pin"; exit 1; fi
+	@if python3 tests/f900/compare_models.py $(TALL_HANDOFF) eri_engine_tall $(F900_BAD) eri_engine_tall_f900 \
+	  --limit-ps $(F900_MODELS_LIMIT) > $(F900_BAD)/models.txt; then \
+	  echo "FAIL  footprint checks  the model comparison passes a shifted row_clk"; exit 1; fi
+	@grep -E "^FAIL|^ +line|row_clk .*moved" $(F900_BAD)/abstract.txt $(F900_BAD)/models.txt | head -4
+	@echo "PASS  footprint checks  both fail on the bad copy (pin moved one track, row_clk model +5 ps)"
+
+# ==========================================================================
+# 900 MHz grade: sign-off
+# ==========================================================================
+# Sign-off, then every own check of the tile on the grade, the footprint
+# checks against release 1.2's hand-off set and the equivalence of the
+# renamed netlist; the target fails if any part fails.
+F900_SIGNOFF_DIR = $(BUILD_DIR)/signoff/f900
+
+.PHONY: f900-check-ir signoff-f900 f900-ci
+f900-check-ir:
+	python3 tests/tall/strip_drop.py $(F900_SIGNOFF_DIR)/ir
+
+signoff-f900: f900-layout f900-synth
+	@failed=""; \
+	signoff run $(F900_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(F900_SIGNOFF_DIR) || failed="$$failed signoff"; \
+	test -f $(TALL_HANDOFF)/eri_engine_tall.lef || $(MAKE) --no-print-directory tall-handoff-views || failed="$$failed tall-handoff-views"; \
+	for check in f900-check-ir f900-check-place f900-netlist f900-check-final f900-check-spares \
+	  f900-hold-classes f900-check-edges f900-check-bumps f900-check-frozen f900-handoff-views \
+	  f900-check-views f900-check-footprint f900-equiv; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory f900-check-floorplan PLACED_DB=$(F900_ODB) || failed="$$failed f900-check-floorplan"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# The release files, the grade's floorplan and its switched straps, in CI
+f900-ci: f900-check-frozen f900-place f900-check-floorplan $(F900_PLACED_DEF)
+	python3 tests/tall/check_edges.py $(F900_PLACED_DEF)
+	signoff run $(F900_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/ci-f900
+
+# ==========================================================================
+# Release DEF digests
+# ==========================================================================
+# The final DEFs of releases 1.0, 1.1 and 1.2 as this build made them,
+# against the digests in runs/release_defs.sha256. RELEASE_DIGESTS_WRITE=1
+# writes the file from this build instead.
+RELEASE_DEFS = build/final/eri_engine.def build/eco1/final/eri_engine.def build/tall/final/eri_engine.def
+
+.PHONY: release-defs
+release-defs:
+	@if [ "$(RELEASE_DIGESTS_WRITE)" = 1 ]; then \
+	  sha256sum $(RELEASE_DEFS) > runs/release_defs.sha256 && cat runs/release_defs.sha256; \
+	else \
+	  sha256sum -c runs/release_defs.sha256; \
+	fi
+
+# ==========================================================================
+# 900 MHz grade: release 1.2's row clock tree
+# ==========================================================================
+# Writes flow/f900/row_tree.txt, which is committed, from the tile's final
+# database.
+.PHONY: f900-row-tree
+f900-row-tree: $(TALL_RESULTS)/6_final.gds
+	ROW_TREE_FILE=$(PROJECT_DIR)/flow/f900/row_tree.txt \
+	  $(TALL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/f900/row_tree_from_tall.tcl RUN_LOG_NAME_STEM=row_tree \
+	  | grep "^row_tree_from_tall:"
