@@ -13,8 +13,11 @@
 # as listed in flow/f900/row_tree.txt. The buffers are fixed, so that later
 # legalization moves other cells around them. core_clk and apb_clk keep
 # the builder's trees. Sourced by flow/f900/cts_repair.tcl before repair.
+# The flow sources hooks inside a procedure, so the block is a global for
+# the procedure below.
 
-set tree_block [ord::get_db_block]
+set ::tree_block [ord::get_db_block]
+set tree_block $::tree_block
 set tree_db    [ord::get_db]
 set tree_path  [file join [file dirname [info script]] row_tree.txt]
 

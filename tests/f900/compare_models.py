@@ -206,10 +206,14 @@ def main():
                     failed.append(f"{mode} {corner}: the row bus arcs differ in kind or number "
                                   f"({len(old_arcs)} against {len(new_arcs)})")
                 else:
-                    key = max(old_arcs, key=lambda arc: abs(new_arcs[arc] - old_arcs[arc]))
-                    shift = new_arcs[key] - old_arcs[key]
-                    print(f"{'row bus':9s} {mode:9s} {corner:6s} {len(old_arcs)} arcs, largest change {shift:+.1f} ps "
-                          f"({key[0]} {key[1]} {key[2]})")
+                    for kind in ("rising_edge", "setup_rising", "hold_rising"):
+                        arcs = [arc for arc in old_arcs if arc[1] == kind]
+                        if not arcs:
+                            continue
+                        key = max(arcs, key=lambda arc: abs(new_arcs[arc] - old_arcs[arc]))
+                        shift = new_arcs[key] - old_arcs[key]
+                        print(f"{'row bus':9s} {mode:9s} {corner:6s} {kind:12s} {len(arcs):4d} arcs, largest change "
+                              f"{shift:+.1f} ps ({key[0]} {key[2]})")
             except Unreadable as error:
                 failed.append(f"{mode} {corner}: {error}")
 
