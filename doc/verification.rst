@@ -559,7 +559,41 @@ Check                      Passes on the tile when                    Seen to fa
 ``tall-equiv``             the equivalence check proves every point   release 1.0's netlist (no proof)
 =========================  =========================================  ====================================
 
-12. Not covered
+12. The 900 MHz grade
+=====================
+
+The grade carries release 1.1's function, so its sign-off runs the same
+locked testbench, netlist simulations, coverage and mutants on the patched
+copy, at 900 MHz by its own design description (``flow/f900/design.json``).
+Its own checks are the tile's on the grade's database and views, and the
+footprint comparisons with release 1.2 below. Each check named here was
+seen to fail on a bad input.
+
+===========================  =========================================  ====================================
+Check                        Passes on the grade when                   Seen to fail on
+===========================  =========================================  ====================================
+``f900-check-frozen``        every file the release 1.0 and 1.1         one changed byte of a tile file
+                             builds read equals 28ea688, every file     (``flow/tall/pins.tcl``)
+                             of release 1.2 equals 6c365ec, and the
+                             make files only grew
+``f900-check-abstract``      the grade's LEF equals release 1.2's       a pin moved one M4 track; the
+                             but for the macro's name                   grade's fifth layout (485 pins
+                                                                        placed elsewhere)
+``f900-check-models``        every model's ``row_clk`` mean             a copy with ``row_clk`` 5 ps later;
+                             insertion delay within 4 ps of release     the grade's layouts 2 to 4 (5.9,
+                             1.2's at SS and FF                         10.7, 7.8 ps at SS)
+``f900-footprint-bad``       both comparisons above fail on a bad       (runs both on the bad copy in
+                             copy of the grade's views                  every sign-off of the grade)
+``f900-check-pin-order``     the row bus order is release 1.2's         one bit out of order (the tile's
+                                                                        check, unchanged)
+===========================  =========================================  ====================================
+
+The tile's checks (``check-place`` in every mode, the four netlist
+simulations, spares, hold classes, the final check, the views and their
+names, edges, feed points, the floorplan and equivalence) run on the grade
+through its own targets (``make signoff-f900``).
+
+13. Not covered
 ===============
 
 The testbench leaves the cases below to other checks or open. A fall of

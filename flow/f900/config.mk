@@ -16,6 +16,10 @@ export SDC_FILE        = $(PROJECT_DIR)/flow/f900/eri_engine_tall_f900.sdc
 # 900 MHz; M9, the band and the always-on grid are as in release 1.2.
 export PDN_TCL         = $(PROJECT_DIR)/flow/f900/pdn.tcl
 
+# Every pin at release 1.2's place: the tile's row bus, and the other pins
+# where the tile's pin placer put them (flow/f900/pins.tcl).
+export IO_CONSTRAINTS  = $(PROJECT_DIR)/flow/f900/pins.tcl
+
 # ==========================================================================
 # Clock trees and repair
 # ==========================================================================

@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 set path [file join [file dirname [info script]] row_tree.txt]
 set file [open $path]
 set placed 0
+set loose {}
 foreach line [split [read $file] "\n"] {
     if {![string match "sink *" $line]} continue
     set fields [split $line " "]
@@ -32,6 +33,22 @@ foreach line [split [read $file] "\n"] {
     }
     $inst setOrient $orient
     $inst setLocation $x $y
+    # A register whose final site lies in a blockage of the placement stage
+    # (the band's edge under the cut M6 straps) is left to the placer.
+    set box [$inst getBBox]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
+            && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+            set blocked 1
+        }
+    }
+    if {$blocked} {
+        $inst setPlacementStatus PLACED
+        lappend loose $name
+        continue
+    }
     $inst setPlacementStatus FIRM
     incr placed
 }
@@ -40,11 +57,13 @@ close $file
 # every register on row_clk is in the list
 set missing 0
 foreach iterm [[$block findNet row_clk] getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] ne "FIRM"} {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [$inst getPlacementStatus] ne "FIRM" && [$inst getName] ni $loose} {
         incr missing
     }
 }
 if {$missing > 0} {
     error "row_sinks: $missing loads of row_clk are not in $path"
 }
-puts "row_sinks: $placed row_clk registers placed at release 1.2's sites and fixed"
+puts "row_sinks: $placed row_clk registers placed at release 1.2's sites and fixed,\
+      [llength $loose] left to the placer in a blockage: $loose"
