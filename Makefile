@@ -994,11 +994,19 @@ f900-check-place:
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-# The simulator's netlist runs: the kit's cell models take no clock, so
-# the grade's four runs are those of the tile on the grade's netlist.
+# The tile's four netlist runs on the grade's netlist, with core_clk at
+# 1.111 ns: the tile's bench under a top of the grade's
+# (tests/f900/netlist_f900_tb.sv) that sets the core period.
+F900_NETLIST_SIM = $(subst --top netlist_tb,--top netlist_f900_tb,$(NETLIST_SIM_CMD)) tests/f900/netlist_f900_tb.sv
+
 f900-netlist:
+	$(if $(findstring --top netlist_f900_tb,$(F900_NETLIST_SIM)),,$(error the netlist command names no top netlist_tb))
 	$(MAKE) --no-print-directory netlist NETLIST_DB=$(F900_ODB) NETLIST_DIR=$(F900_DIR)/netlist \
-	  SCAN_REPORT=$(F900_REPORTS)/scan_chains.rpt
+	  SCAN_REPORT=$(F900_REPORTS)/scan_chains.rpt NETLIST_SIM_CMD="$(F900_NETLIST_SIM)"
+	@for name in known power_off bist; do \
+	  grep -q "^netlist_f900_tb: core_clk at 1.111 ns" $(F900_DIR)/netlist/$$name.log \
+	    || { echo "FAIL  $$name  ran without the grade's core period"; exit 1; }; \
+	done; echo "PASS  core period  known, power_off and bist ran with core_clk at 1.111 ns
 
 f900-check-final:
 	$(F900_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final

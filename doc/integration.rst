@@ -257,3 +257,40 @@ one design. The tile's top-row VSS bumps and its VDD_AON bumps lie over the
 band. A column of tiles shares VDD_AON and VSS at the north-south abutment
 and each tile keeps its own VDD_ERI.
 
+
+7. The 900 MHz grade
+====================
+
+``eri_engine_tall_f900`` (``f900.rst``) is the tall tile with ``core_clk``
+at 1.111 ns. Its abstract equals ``eri_engine_tall``'s but for the cell's
+name (``make f900-check-abstract``): outline, pins, layers, bumps and M9
+supply pins are the same, so a grade tile takes a release 1.2 tile's place
+in a row or a column. Its ports, constraints but for the core period, UPF
+and power sequence are release 1.2's.
+
+The row bus between abutted engines has no budget of its own, so the
+grade keeps release 1.2's ``row_clk`` tree and holds its insertion delay
+to release 1.2's: an engine of either grade may drive the other. The
+chip's ``core_clk`` tree is re-timed for 900 MHz in any case, and its
+latency and ``apb_clk``'s differ. Insertion delays of the grade's models
+beside release 1.2's, at the first point of each clock pin's table
+(``make f900-check-models`` on the working build at fb8ddf4, whose final
+DEF equals signoff-08's):
+
+==========  ======  ==========================  ==========================
+Clock       Corner  Release 1.2, min to max     Grade, min to max (mean)
+                    (mean), ps                  ps
+==========  ======  ==========================  ==========================
+row_clk     SS      123.3 to 136.9 (130.1)      124.9 to 139.7 (132.3)
+row_clk     FF      70.8 to 79.2 (75.0)         71.1 to 83.3 (77.2)
+core_clk    SS      168.2 to 319.8 (244.0)      219.4 to 301.2 (260.3)
+core_clk    FF      96.2 to 183.4 (139.8)       123.0 to 176.1 (149.6)
+apb_clk     SS      65.3 to 72.7 (69.0)         74.4 to 86.0 (80.2)
+apb_clk     FF      38.0 to 43.2 (40.6)         42.5 to 50.6 (46.5)
+==========  ======  ==========================  ==========================
+
+A chip that mixes the grades delivers each grade's ``core_clk`` and
+``apb_clk`` with the latency of its own models, and one ``row_clk``
+latency to both. The grade's views are written into ``build/f900/handoff``
+by ``make f900-handoff-views``, named ``eri_engine_tall_f900`` throughout,
+so the three sets can be read into one design.
