@@ -1006,7 +1006,7 @@ f900-netlist:
 	@for name in known power_off bist; do \
 	  grep -q "^netlist_f900_tb: core_clk at 1.111 ns" $(F900_DIR)/netlist/$$name.log \
 	    || { echo "FAIL  $$name  ran without the grade's core period"; exit 1; }; \
-	done; echo "PASS  core period  known, power_off and bist ran with core_clk at 1.111 ns
+	done; echo "PASS  core period  known, power_off and bist ran with core_clk at 1.111 ns"
 
 f900-check-final:
 	$(F900_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final
