@@ -233,7 +233,32 @@ Section 8 records each attempt with its worst paths and figures.
 8. Attempts
 ===========
 
-See ``runs/f900-01.rst`` for the logs and tables of each run.
+``runs/f900-01.rst`` records each layout with its worst paths and figures;
+the causes and fixes, in order:
+
+1. The tile's settings on the grade's netlist: setup -8.1 ps on one end,
+   ``iout_ready`` into the output buffer's clock gate. The gate is clocked
+   from the second level of the ``core_clk`` tree, 241 ps before the mean
+   arrival from which the port budget counts, and its setup is 69 ps. The
+   clamp release path had +180.7 ps.
+2. Skew at the two output buffers' clock gates (two RVT BUFx2 on each
+   gate's clock pin after the trees) and a 20 ps setup margin in repair:
+   setup +40.3 ps, no failing end. Timing closed here. The models'
+   ``row_clk`` mean was 5.9 ps later than release 1.2's (G1 missed).
+3. The switched grid's second set of M7 straps, and a resizing match of
+   the ``row_clk`` tree at placement parasitics: setup +34.9 ps; ``row_clk``
+   10.7 ps later on the routed layout, so the match was dropped.
+4. The ``row_clk`` registers at release 1.2's sites: ``row_clk`` 7.8 ps
+   later (the builder chose other branches).
+5. Release 1.2's ``row_clk`` tree put in after the trees: ``row_clk``
+   -0.6 ps at SS, -0.3 ps at FF; the abstract still differed in 485 pins.
+6. Every pin at release 1.2's place: abstract equal, ``row_clk`` +2.4 ps;
+   hold at FF +0.21 ps in the flow.
+7. The grade's ECO stage repairs hold ends inside the 10 ps margin: hold
+   +12.5 ps, setup +33.3 ps in the flow.
+
+No attempt changed the RTL or used retiming. Sign-off's figures of the
+final layout are in ``runs/signoff-08.rst``.
 
 9. Build
 ========

@@ -7,7 +7,7 @@ f900-01
 =======
 
 The grade ``eri_engine_tall_f900`` was synthesized at 1.111 ns and laid out
-five times in the working build, each run from the floorplan at eight
+six times in the working build, and its ECO stage changed once, each run from the floorplan at eight
 threads (``make f900-layout``, ``build/f900``; 5 to 9 minutes to the final
 GDS). Before the first layout the drop at 900 MHz was read on release
 1.2's layout. Slacks below are the flow's, at SS for setup and FF for
@@ -139,23 +139,59 @@ buffers and wires on the row bus ports (at FF: clock to output of
 each tile meets the row bus budgets of its own constraints, which the
 neighbour's budgets assume.
 
+Attempt 6, release 1.2's pin places
+-----------------------------------
+
+The grade's abstract differed from release 1.2's in 485 pin rectangles:
+the tile leaves every pin but the row bus to the pin placer inside fixed
+spans, and the placer put them elsewhere on the grade's placement. The
+grade now places those pins where release 1.2's placer put them
+(``flow/f900/pins.tcl``, ``flow/f900/pins_tall.tcl``). One row_clk
+register, whose final site in release 1.2 lies in a blockage of the
+placement stage at the band's east end, stopped detailed placement
+(DPL-0033); it is now left to the placer. ``make f900-check-abstract``
+passes; the models' ``row_clk`` mean moves +2.4 ps at SS and +2.2 ps at
+FF. Setup +33.3 ps; hold at FF +0.21 ps by the ECO stage's extraction and
+-1.67 ps in the flow's final report (``scan_in[9]`` into a row stage
+register); overflow 84 gcell edges (48 at the R banks' pin edge, 19 in the
+band, 15 elsewhere in the region; the congestion map is
+``doc/images/f900_congestion.png``), 0 router violations. With the pins
+fixed the placer packs the crossbar channel between the R bank columns
+more tightly, and global routing reads more edges over there; detailed
+routing closes them.
+
+Attempt 7, hold repair inside the margin
+----------------------------------------
+
+The tile's ECO stage repairs only ends that fail; ends that meet hold
+inside the 10 ps margin are counted. The grade's stage
+(``flow/f900/eco.tcl``) repairs them too. On attempt 6's routed database:
+668 cells added, 72 resized, 1,475 nets routed again, 0 router
+violations; hold at FF +0.21 to +12.52 ps, setup +33.33 to +33.32 ps. The
+final DEF of this layout is the one signed off in ``signoff-08.rst``; a
+clean checkout rebuilt it byte for byte.
+
 4. Table
 ========
 
-===================================  ========  ========  ========  ========  ========
-Figure                               1         2         3         4         5
-===================================  ========  ========  ========  ========  ========
-Worst slack, detailed placement (ps) -18.9     -68.8     -39.9     -103.7    -109.6
-Worst slack after global route (ps)  -26.3     0.0       0.0       0.0       0.0
-Setup, SS, after routing (ps)        -8.08     +40.30    +34.89    +44.19    +50.55
-Hold, FF, after routing (ps)         +9.45     +5.45     +8.54     +9.77     +8.30
-Overflow (gcell edges)               25        39        38        27        26
-Hold buffers (tree + global route)   992+381   1056+281  1105+852  1169+694  1225+1052
-row_clk mean change, SS / FF (ps)    not read  +5.9/3.9  +10.7/5.7 +7.8/5.1  -0.6/-0.3
-===================================  ========  ========  ========  ========  ========
+===================================  ========  ========  =========  ========  =========  =========  =========
+Figure                               1         2         3          4         5          6          7
+===================================  ========  ========  =========  ========  =========  =========  =========
+Worst slack, detailed placement (ps) -18.9     -68.8     -39.9      -103.7    -109.6     -30.1      as 6
+Worst slack after global route (ps)  -26.3     0.0       0.0        0.0       0.0        0.0        as 6
+Setup, SS, after routing (ps)        -8.08     +40.30    +34.89     +44.19    +50.55     +33.33     +33.32
+Hold, FF, after routing (ps)         +9.45     +5.45     +8.54      +9.77     +8.30      +0.21      +12.52
+Overflow (gcell edges)               25        39        38         27        26         84         as 6
+Hold buffers (tree + global route)   992+381   1056+281  1105+852   1169+694  1225+1052  1032+800   and ECO
+row_clk mean change, SS / FF (ps)    not read  +5.9/3.9  +10.7/5.7  +7.8/5.1  -0.6/-0.3  +2.4/2.2   +2.4/2.2
+Abstract equal to release 1.2's      not read  not read  not read   not read  no (485)   yes        yes
+===================================  ========  ========  =========  ========  =========  =========  =========
+
+The abstracts of attempts 5 to 7 were compared; the others were not.
 
 The worst slack at detailed placement is before the trees, with ideal
-clocks and no repair behind them; from attempt 4 on, with the row clock
-registers fixed in the band, it reads -104 to -110 ps (9 to 10% of the
-period) and the post-tree repair and the global route's repair take it to
-0 ps. Attempt 5 is the grade's layout.
+clocks and no repair behind them. It read -104 and -110 ps (9 to 10% of
+the period) on attempts 4 and 5, with the row clock registers fixed in
+the band, and -30.1 ps (2.7%) on attempt 6, with the pins fixed as well;
+the post-tree repair and the global route's repair take every attempt
+from 2 on to 0 ps before detailed routing. Attempt 7 is the grade's layout.
