@@ -53,3 +53,21 @@ eri_engine_tall,setup_slack_ns,0.044117
 eri_engine_tall,synth_cells,55642
 eri_engine_tall,timed_endpoints,67599
 eri_engine_tall,wire_length_um,552377
+eri_engine_tall_f900,bench_lanes,1
+eri_engine_tall_f900,bench_peak_end_ns,102099
+eri_engine_tall_f900,bench_peak_start_ns,22873
+eri_engine_tall_f900,bench_pppp_cycles,652
+eri_engine_tall_f900,cell_area_um2,9233.95
+eri_engine_tall_f900,core_area_um2,34432.1
+eri_engine_tall_f900,die_area_um2,34432.1
+eri_engine_tall_f900,excepted_endpoints,1282
+eri_engine_tall_f900,exceptions,15
+eri_engine_tall_f900,hold_slack_ns,0.0123
+eri_engine_tall_f900,max_delays_ns,12.111
+eri_engine_tall_f900,period_ns,1.111
+eri_engine_tall_f900,power_mw,74.7695
+eri_engine_tall_f900,pppp_cycles_at_two_lanes,326
+eri_engine_tall_f900,setup_slack_ns,0.032936
+eri_engine_tall_f900,synth_cells,55637
+eri_engine_tall_f900,timed_endpoints,67515
+eri_engine_tall_f900,wire_length_um,579023
