@@ -431,16 +431,16 @@ in the sign-off run ``runs/signoff-08.rst``.
      - high
      - The grade keeps release 1.2's band and row clock tree: the ``row_clk`` registers at release 1.2's sites (``flow/f900/row_sinks.tcl``) and release 1.2's 46-buffer tree put in after the trees are built (``flow/f900/row_tree.tcl``), both from ``flow/f900/row_tree.txt``. The tree builder's own tree was 5.9, 10.7 and 7.8 ps later at SS on three layouts (``runs/f900-01.rst``)
      - ``make f900-check-models``: every model's ``row_clk`` mean insertion delay within 4 ps of release 1.2's at SS and FF, ``core_clk`` and ``apb_clk`` stated; seen to fail on a copy with ``row_clk`` 5 ps later (``make f900-footprint-bad``, in every sign-off of the grade)
-     - see ``runs/signoff-08.rst``
+     - closed: +2.4 ps at SS, +2.2 ps at FF (signoff-08)
    * - G2
      - Release 1.2's worst VSS node (2.25%) is a row bus output buffer at the band's east end, on ``row_clk``, which does not speed up; the band's M8 is full and its M4 and M6 carry the row bus, and M9 is the abstract's supply pin set. Scaling every drop by 9/8 sends the effort to the band, where only M9 has room, and a new M9 shape breaks the footprint
      - high
      - The first drop run put the 900 MHz activity and macro powers on release 1.2's layout (VDD_ERI 2.408%, over; VSS 2.317% and VDD_AON 1.654%, under). The grid grows in the switched region only: a second set of VDD_ERI and VSS M7 straps (``flow/f900/pdn.tcl``); M9, the band and the strip are release 1.2's
      - sign-off's ``ir`` on each rail; ``make f900-check-ir`` for the strip's worst node; ``make f900-check-abstract`` against release 1.2's abstract, seen to fail on a pin moved one track
-     - see ``runs/signoff-08.rst``
+     - closed: VDD_AON 1.49%, VDD_ERI 2.19%, VSS 2.20%, strip 0.48% and 1.02%; abstract equal (signoff-08)
    * - G3
      - Risk without a failing case: the clamp enables run from the power controller in the band to the clamps in the strip across about 171 um of switched region with no always-on buffer inside, bounded by one ``core_clk`` period, which loses 139 ps at 1.111 ns; no record gave their slack
      - medium
      - Read in the first placed and routed run: +64.1 ps after the trees and +180.7 ps after routing on the first layout, for the clamp release into the ``iout_data`` clamps (``runs/f900-01.rst``, attempt 1)
      - sign-off's ``slack`` and ``exceptions`` in every mode
-     - see ``runs/signoff-08.rst``
+     - closed: met in every mode (signoff-08)

@@ -128,3 +128,40 @@ the layout (sections 2 and 4). Those of its layout are listed below.
 - The DRC deck ran on 72 of the tile's 360 windows.
 - The memories have typical timing views only, so paths through them and
   their power are estimates, as in the block.
+
+7. Release 1.3
+==============
+
+Release 1.3 adds the 900 MHz grade ``eri_engine_tall_f900`` (``f900.rst``):
+release 1.2's tile with ``core_clk`` at 1.111 ns, release 1.1's function
+synthesized again at the new period, in release 1.2's footprint. Its
+abstract equals release 1.2's but for its name, and its ``row_clk``
+insertion delay is within 4 ps of release 1.2's in every model, so tiles
+of both grades may abut. ``core_clk`` and ``apb_clk`` latencies differ
+(``integration.rst``, section 7). Releases 1.0, 1.1 and 1.2 are unchanged:
+every file that their builds read is as at commits 28ea688 and 6c365ec,
+and all three rebuilt in signoff-08.
+
+The grade's hand-off set holds the same sixteen views as the tile's, named
+``eri_engine_tall_f900`` throughout, written into ``build/f900/handoff`` by
+``make f900-handoff-views`` and checked by ``make f900-check-views``.
+
+The grade is signed off: SIGNOFF PASS in signoff-08, with no pending row.
+
+8. Known limits of release 1.3
+==============================
+
+The grade keeps every known limit of release 1.2 that does not follow from
+its layout (sections 4 and 6). Those of its layout are listed below.
+
+- Global routing ends with 84 gcell edges one track over the derated
+  capacity, most at the R banks' pin edge and in the band; detailed
+  routing closes with no violation.
+- 2,500 hold buffers against release 1.2's 1,557, and an SLVT share of
+  10.4% against 5.5%, with cell leakage of 0.093 mW against 0.053 mW.
+- Setup is +32.9 ps at SS, on ``iout_ready`` into the output buffers'
+  clock gates.
+- The row clock tree and the pin places are copies of release 1.2's,
+  taken from a release 1.2 build (``flow/f900/row_tree.txt``,
+  ``flow/f900/pins_tall.tcl``).
+- The DRC deck ran on 72 of the grade's 360 windows.

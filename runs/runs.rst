@@ -49,6 +49,13 @@ tall-01/1    final, GDS        not read         not read  not read   34 edges   
 tall-01/2    detailed route    not read         not read  not read   not read    793         tall tile, R bank phases
 tall-01/3    final, GDS        +29.6 (flow)     0         +9.3 flow  34 edges    0           tall tile, R bank columns
 tall-01/4    final, GDS        +44.1            0         +8.3       30 edges    0           9,174 um2, 56.6%
+f900-01/1    final, GDS        -8.08 (flow)     -8.1      +9.45 flow 25 edges    0           900 MHz grade, tile settings
+f900-01/2    final, GDS        +40.3 (flow)     0         +5.45 flow 39 edges    0           clock gate skew
+f900-01/3    final, GDS        +34.9 (flow)     0         +8.54 flow 38 edges    0           second M7 straps
+f900-01/4    final, GDS        +44.2 (flow)     0         +9.77 flow 27 edges    0           row registers fixed
+f900-01/5    final, GDS        +50.6 (flow)     0         +8.30 flow 26 edges    0           release 1.2's row tree
+f900-01/6    final, GDS        +33.3 (flow)     0         +0.21 flow 84 edges    0           release 1.2's pins
+f900-01/7    final, ECO, GDS   +32.9            0         +12.3      84 edges    0           9,234 um2, 56.2%
 ===========  ================  ===============  ========  =========  ==========  ==========  =======================
 
 Whole sign-off runs have records of their own:
@@ -65,6 +72,8 @@ signoff-06   route-17   release 1.0 SIGNOFF OPEN: 27 passed; drc open;
              eco1-01    ECO 1 SIGNOFF OPEN: 29 passed; drc open
 signoff-07   tall-01/4  tall tile SIGNOFF PASS: 28 passed
              tall-01/4  tall tile --release SIGNOFF PASS: 29 passed
+signoff-08   f900-01/7  900 MHz grade SIGNOFF PASS: 28 passed
+             f900-01/7  900 MHz grade --release: see signoff-08.rst
 ===========  =========  ==================================================
 
 ECO 1 is recorded in ``eco1-01.rst``: the stage on the release 1.0 final
@@ -72,3 +81,5 @@ database, its checks before sign-off and the new bench run on release 1.0.
 The tall tile's layouts are recorded in ``tall-01.rst``; the slacks of
 tall-01/4 are sign-off's, from a run on the working build before
 signoff-07.
+The 900 MHz grade's layouts are recorded in ``f900-01.rst``; the slacks of
+f900-01/7 are sign-off's (signoff-08), the others the flow's.

@@ -8,9 +8,9 @@ switched datapath domain (VDD_ERI) and an always-on domain (VDD_AON) that
 carries a 544-bit row bus through two flip-flop stages, the APB register
 file, the power controller and the output clamps.
 
-| Block, 262.44 x 131.22 um (release 1.0 and 1.1) | Tall tile `eri_engine_tall`, 177.12 x 194.40 um (release 1.2) |
-|---|---|
-| ![routed block](doc/images/routed.png) | ![routed tall tile](doc/images/tall_routed.png) |
+| Block, 262.44 x 131.22 um (release 1.0 and 1.1) | Tall tile `eri_engine_tall`, 177.12 x 194.40 um (release 1.2) | 900 MHz grade `eri_engine_tall_f900` (release 1.3) |
+|---|---|---|
+| ![routed block](doc/images/routed.png) | ![routed tall tile](doc/images/tall_routed.png) | ![routed 900 MHz grade](doc/images/f900_routed.png) |
 
 The left picture shows the routed block of signoff-05, commit `ff364bc`
 (`make picture-routed`): the always-on band along the north edge, the Boys
@@ -22,9 +22,67 @@ upright against the west edge, the E buffers in two columns, the R banks
 in two columns around the crossbar and the output buffer at the south-east
 corner. The placement pictures are `doc/images/placement.png` and
 `doc/images/tall_placement.png`, the congestion maps
-`doc/images/congestion_m6.png` and `doc/images/tall_congestion.png`.
+`doc/images/congestion_m6.png` and `doc/images/tall_congestion.png`. The
+third shows the 900 MHz grade of signoff-08 (`make f900-picture-routed` on
+the working build, whose final DEF equals signoff-08's); its placement
+picture and congestion map are `doc/images/f900_placement.png` and
+`doc/images/f900_congestion.png`.
 
 ## Status
+
+**Release 1.3** is declared at commit `4e8edf9`. It adds the 900 MHz
+grade `eri_engine_tall_f900` (`doc/f900.rst`): release 1.2's tile, function
+and footprint closed with `core_clk` at 1.111 ns, for accelerators bound
+by the engines; a quartet takes the same cycles, so throughput per second
+is 12.5% higher. `row_clk` (1.0 GHz), `apb_clk` (100 MHz) and scan shift
+are unchanged. The function is release 1.1's (the patched RTL, no RTL
+change, no retiming), synthesized again at 1.111 ns at the synthesizer's
+high effort. signoff-08 built commit `f50e1ac` from a clean checkout; the
+commits up to `4e8edf9` add the netlist runs' 900 MHz bench top and change
+no input of the layout or of sign-off.
+
+The grade is **signed off**. In signoff-08, `make signoff-f900
+SIGNOFF_RECORD=--record SIGNOFF_JOBS=6` gave SIGNOFF PASS (28 passed, no
+pending row) and every own check passed; the `--release` run on that build
+is recorded in `runs/signoff-08.rst`, section 6. In the same run releases
+1.0, 1.1 and 1.2 were rebuilt; their DEFs' digests are now in
+`runs/release_defs.sha256`. signoff-06's and signoff-07's build folders
+are gone from this machine, so those DEFs could not be compared byte for
+byte; release 1.2's equals an independent rebuild of this session, and the
+frozen-file check passed (1.0 and 1.1 as at `28ea688`, 1.2 as at
+`6c365ec`).
+
+What the grade keeps of release 1.2: the abstract equals release 1.2's but
+for its name (every pin's place, layer and size, the bump map, the M9
+supply pins; `make f900-check-abstract`), and the row clock's insertion
+delay in the models is within 2.4 ps of release 1.2's at SS and 2.2 ps at
+FF (`make f900-check-models`, limit 4 ps), because the grade puts in
+release 1.2's row clock tree and keeps its registers at release 1.2's
+sites. `core_clk` and `apb_clk` latencies differ and are stated in
+`doc/integration.rst`, section 7.
+
+| Target | Specification | Grade (signoff-08) | Release 1.2 (signoff-07) |
+|---|---|---|---|
+| core_clk period | 1.111 ns (grade's limits) | 1.111 ns | 1.25 ns |
+| Setup, SS, func_on and func_off | no violation | +32.9 ps (`iout_ready` to the output buffer's clock gate) | +44.1 ps |
+| Setup, shift | no violation | +5.05 ns | +5.09 ns |
+| Hold, FF | no violation | +12.3 ps | +8.3 ps |
+| Static IR drop | at most 2.4% each rail | VDD_AON 1.49%, VDD_ERI 2.19%, VSS 2.20%; strip 0.48% and 1.02% | 1.65%, 2.15%, 2.25%; 0.51%, 1.00% |
+| Power at the (dd\|dd) window | | 74.8 mW; leakage 1.51 mW (cells 0.093 mW) | 67.9 mW |
+| SLVT share | at most 35% | 10.4% (6,745 of 64,859 cells) | 5.5% |
+| Cells, utilization | | 55,637 at synthesis, 64,859 after routing, 56.2% | 55,642, 64,012, 56.1% |
+| DRC, router | no class beyond a stock block's; none | none in 72 of 360 windows; 0 router violations | the same |
+| Global route overflow | | 84 gcell edges one track over (flow) | 30 |
+| Hold buffers | | 2,500 (port 1,118, scan 783, macro 580, functional 19) | 1,557 |
+| row_clk mean insertion delay | within 4 ps of release 1.2's | +2.4 ps SS, +2.2 ps FF | |
+| Abstract | equal to release 1.2's but the name | equal | |
+| Hand-off set | named `eri_engine_tall_f900` | 16 views; 7 of 7 view checks, 5 of 5 name checks; netlist proved equal to the patched RTL | |
+
+The grade's hand-off set is in `build/f900/handoff` (`make
+f900-handoff-views`). Its layouts and the causes fixed on the way
+(output-buffer clock gate skew, the switched grid's second M7 straps,
+release 1.2's row clock tree and pin places, hold repair inside the margin
+in its ECO stage) are recorded in `runs/f900-01.rst`.
 
 **Release 1.2** is declared at commit `6c365ec`, the commit that signoff-07
 built; later commits change documents, records, pictures, the picture and CI targets
@@ -189,6 +247,25 @@ digits shown there.
 
 **Open and weak points.**
 
+- 900 MHz grade: global routing ends with 84 gcell edges one track over
+  (48 at the R banks' pin edge, 19 in the band, 15 elsewhere), against
+  30 in release 1.2, since the pins were fixed at release 1.2's places;
+  detailed routing closes with no violation (`runs/f900-01.rst`).
+- 900 MHz grade: 2,500 hold buffers against release 1.2's 1,557; the ECO
+  stage's repair inside the 10 ps margin added 668 cells. The SLVT share
+  doubled (10.4%) and cell leakage with it (0.093 against 0.053 mW).
+- 900 MHz grade: setup is +32.9 ps on `iout_ready` into the output
+  buffers' clock gates, which the grade delays by two buffers each; the
+  next paths are the Boys unit's FMA at +68.3 ps.
+- 900 MHz grade: the models' row bus arcs differ from release 1.2's pin by
+  pin (up to 63 ps on one input's hold requirement at SS), from the hold
+  buffers and wires at the row bus ports; each tile meets its own row bus
+  budgets, which is what an abutted neighbour relies on.
+- 900 MHz grade: its row clock tree and pin places are copies of release
+  1.2's, written into `flow/f900` from a release 1.2 build; they must be
+  written again (`make f900-row-tree`, `make f900-pins`) if release 1.2's
+  layout ever changes.
+
 - Tall tile: global routing ends with 30 gcell edges one track over the
   derated capacity, 20 of them at the pin edge of R banks 2 and 3 and 8 in
   the band; detailed routing closes with no violation. Moving the banks to
@@ -259,9 +336,12 @@ placement with its checks, equivalence, the early sign-off checks, and for
 ECO 1 the patched unit tests and the ECO configuration's
 `lock,design,bench`, and then `make tall-ci`: the release files compared
 with commit `28ea688`, the tile's placement, its floorplan check, its
-switched straps on the placed DEF and its configuration's `lock,design`.
-It took 20 minutes on a clean checkout of commit `02a53af` with an empty
-HOME.
+switched straps on the placed DEF and its configuration's `lock,design`,
+and then `make f900-ci`: the files of releases 1.0, 1.1 and 1.2 compared
+with commits `28ea688` and `6c365ec`, the grade's synthesis and placement,
+its floorplan check, its switched straps and its configuration's
+`lock,design`. It took 30 minutes on a clean checkout of commit `f50e1ac`
+with an empty HOME, on a machine busy with two sign-off runs.
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
@@ -277,7 +357,10 @@ checks) and after it ECO 1 (its `signoff run` with the comparison against
 release 1.0, the patched unit tests, the spare check with the used spares,
 placement, isolation, netlist simulations, hand-off views and their
 checks, and the path slacks) and then the tall tile (`make signoff-tall`:
-its `signoff run` and its own checks), and fails if any part fails. Each
+its `signoff run` and its own checks), and fails if any part fails. The
+900 MHz grade is signed off by `make signoff-f900` (its `signoff run` and
+its own checks, 97 minutes in signoff-08), which `make signoff` does not
+run. Each
 part's log is in `build/signoff/logs`. The first two parts took 166
 minutes (signoff-06) and the tile's 83 (signoff-07) at six jobs. Each stage of the layout runs again only when the content of its
 inputs changes.
@@ -333,6 +416,14 @@ their versions and the step each runs are listed in `tools/README.rst`.
 | `make tall-check-frozen` | the files of releases 1.0 and 1.1 against commit `28ea688` |
 | `make signoff-tall` | the tile's sign-off and its own checks, the third part of `make signoff` |
 | `make tall-ci` | the tile's CI steps |
+| `make f900-synth`, `f900-place`, `f900-layout` | the 900 MHz grade's synthesis at 1.111 ns, placement, and layout to `build/f900/final` |
+| `make f900-ir-on-tall` | sign-off's power and drop at 900 MHz on release 1.2's layout |
+| `make f900-picture`, `f900-picture-routed`, `f900-congestion`, `f900-early` | the grade's pictures and early sign-off checks |
+| `make f900-handoff-views`, `f900-check-views`, `f900-equiv` | the grade's views named `eri_engine_tall_f900` in `build/f900/handoff`, their checks, equivalence |
+| `make f900-check-footprint` | abstract, models and pin order against release 1.2's hand-off set, and both comparisons on a bad copy |
+| `make f900-check-frozen`, `release-defs` | the files of releases 1.0 to 1.2 against their commits; the release DEFs against `runs/release_defs.sha256` |
+| `make f900-row-tree`, `f900-pins` | rewrite release 1.2's row clock tree and pin places into `flow/f900` from a release 1.2 build |
+| `make signoff-f900`, `f900-ci` | the grade's sign-off with its own checks; its CI steps |
 
 ## Documents
 
@@ -347,6 +438,7 @@ their versions and the step each runs are listed in `tools/README.rst`.
   limits.
 - `doc/eco1.rst`: ECO 1, the metal-only change of release 1.1.
 - `doc/tall.rst`: the tall derivative tile of release 1.2.
+- `doc/f900.rst`: the 900 MHz grade of the tall tile, release 1.3.
 - `doc/design_review.rst`: review findings, fixes and covering tests.
 - `doc/verification.rst`: the test plan.
 - `runs/runs.rst`: the layout and sign-off runs and their records.
