@@ -443,4 +443,4 @@ in the sign-off run ``runs/signoff-08.rst``.
      - medium
      - Read in the first placed and routed run: +64.1 ps after the trees and +180.7 ps after routing on the first layout, for the clamp release into the ``iout_data`` clamps (``runs/f900-01.rst``, attempt 1)
      - sign-off's ``slack`` and ``exceptions`` in every mode
-     - closed: met in every mode (signoff-08)
+     - closed: +191.2 ps at SS from the clamp release register to ``iout_data[81]`` through its clamp (signoff-08, func_on)

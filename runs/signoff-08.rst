@@ -126,8 +126,9 @@ Worst setup paths at SS in func_on (func_off the same), from
 
 Worst hold at FF: register to register in the Hermite and contraction
 units, +12.3 ps. The clamp release into the ``iout_data`` clamps, bounded
-by one core period, met in every mode (sign-off ``slack`` and
-``exceptions``).
+by one core period less the port's 560 ps, has +191.2 ps at SS
+(``u_aon.u_pwr.clamp_release`` through the clamp of ``iout_data[81]``,
+func_on, sign-off's ``timing/func_on/SS/setup.rpt``).
 
 The worst drop of each rail and of the south strip (``make
 f900-check-ir``)::
