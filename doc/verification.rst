@@ -586,6 +586,9 @@ Check                        Passes on the grade when                   Seen to 
                              copy of the grade's views                  every sign-off of the grade)
 ``f900-check-pin-order``     the row bus order is release 1.2's         one bit out of order (the tile's
                                                                         check, unchanged)
+``f900-netlist``             the four netlist runs pass, and known,     the logs of signoff-08's first
+(core period)                power_off and bist ran under the grade's   netlist runs, made with the tile's
+                             top with core_clk at 1.111 ns              bench top (known fails)
 ===========================  =========================================  ====================================
 
 The tile's checks (``check-place`` in every mode, the four netlist
