@@ -30,7 +30,8 @@ picture and congestion map are `doc/images/f900_placement.png` and
 
 ## Status
 
-**Release 1.3** is declared at commit `4e8edf9`. It adds the 900 MHz
+**Release 1.3** is declared at commit `4e8edf9`; later commits change
+documents and records only. It adds the 900 MHz
 grade `eri_engine_tall_f900` (`doc/f900.rst`): release 1.2's tile, function
 and footprint closed with `core_clk` at 1.111 ns, for accelerators bound
 by the engines; a quartet takes the same cycles, so throughput per second
