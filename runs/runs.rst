@@ -73,7 +73,7 @@ signoff-06   route-17   release 1.0 SIGNOFF OPEN: 27 passed; drc open;
 signoff-07   tall-01/4  tall tile SIGNOFF PASS: 28 passed
              tall-01/4  tall tile --release SIGNOFF PASS: 29 passed
 signoff-08   f900-01/7  900 MHz grade SIGNOFF PASS: 28 passed
-             f900-01/7  900 MHz grade --release: see signoff-08.rst
+             f900-01/7  900 MHz grade --release SIGNOFF PASS: 29 passed
 ===========  =========  ==================================================
 
 ECO 1 is recorded in ``eco1-01.rst``: the stage on the release 1.0 final

@@ -6,7 +6,7 @@
 signoff-08
 ==========
 
-In a clean checkout of commit f50e1ac with an empty build folder (a
+In a clean checkout of commit fb8ddf4 with an empty build folder (a
 sibling clone of the working repository, build folder under /var/cache),
 the run:
 
@@ -26,7 +26,9 @@ DEF, ``--out build/signoff/f900-work``, four jobs, about 90 minutes) ran beside
 it to show misses early: SIGNOFF FAIL, 28 passed, failed only ``record``,
 since no rows of the grade existed yet. Its figures equal signoff-08's.
 
-The commits after f50e1ac change the netlist runs' bench top (section 5),
+The message of commit d937056, which recorded the rows, names f50e1ac;
+the clean checkout was of fb8ddf4, the commit before the pictures (the
+run log's first line). The commits after fb8ddf4 add the pictures, change the netlist runs' bench top (section 5),
 documents and records; none is an input of the layout or of sign-off.
 
 1. Verdicts
@@ -39,7 +41,10 @@ Run                                              Verdict
                                                  passed; not applicable: frozen, antenna,
                                                  rebuilt, levels, faults, record. Every own
                                                  check passed, make exit 0
-``--release`` on the same build                  see section 6
+``--release`` on the same build                  SIGNOFF PASS eri_engine_tall_f900: 29
+                                                 passed (``record`` 20 of 20); not
+                                                 applicable: frozen, antenna, rebuilt,
+                                                 levels, faults
 ===============================================  ==========================================
 
 No row of the grade is in ``signoff/pending``.
@@ -208,12 +213,32 @@ clock is 1.25 ns: the bench's top that sets 1.111 ns came in a later
 commit (32723f2). The four runs with the 1.111 ns top ran on the working
 build, whose final netlist is the same: known 33 s, power_off 67 s, bist
 72 s, scan 41 s, all pass, and the period line is in each functional log.
-See section 6 for the repeat in the clean checkout.
+After the release run the clean checkout was fast-forwarded to 044fe83
+(only the make files' netlist recipe, the bench top and documents
+differ) and ``make f900-netlist`` ran again on the same build::
+
+    PASS  known  17 s
+    PASS  power_off  36 s
+    PASS  bist  41 s
+    PASS  scan  30 s
+    PASS  core period  known, power_off and bist ran with core_clk at 1.111 ns
+
+Before that, the period check was run on the first runs' logs, made with
+the tile's top, and failed (``FAIL  known  ran without the grade's core
+period``).
 
 6. Release run
 ==============
 
-To be filled from ``build/signoff_release.log``.
+``signoff run signoff/eri_engine_tall_f900.toml --release -j 6`` on the
+same build, started once the record run had written the grade's 18 rows
+to ``runs/signoff.csv`` (72 minutes)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS eri_engine_tall_f900: 29 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+Its figures equal the record run's.
 
 7. Not run
 ==========

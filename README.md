@@ -38,14 +38,15 @@ by the engines; a quartet takes the same cycles, so throughput per second
 is 12.5% higher. `row_clk` (1.0 GHz), `apb_clk` (100 MHz) and scan shift
 are unchanged. The function is release 1.1's (the patched RTL, no RTL
 change, no retiming), synthesized again at 1.111 ns at the synthesizer's
-high effort. signoff-08 built commit `f50e1ac` from a clean checkout; the
+high effort. signoff-08 built commit `fb8ddf4` from a clean checkout; the
 commits up to `4e8edf9` add the netlist runs' 900 MHz bench top and change
 no input of the layout or of sign-off.
 
 The grade is **signed off**. In signoff-08, `make signoff-f900
 SIGNOFF_RECORD=--record SIGNOFF_JOBS=6` gave SIGNOFF PASS (28 passed, no
-pending row) and every own check passed; the `--release` run on that build
-is recorded in `runs/signoff-08.rst`, section 6. In the same run releases
+pending row) and every own check passed, and `signoff run
+signoff/eri_engine_tall_f900.toml --release` on that build gave SIGNOFF
+PASS (29 passed, `record` 20 of 20). In the same run releases
 1.0, 1.1 and 1.2 were rebuilt; their DEFs' digests are now in
 `runs/release_defs.sha256`. signoff-06's and signoff-07's build folders
 are gone from this machine, so those DEFs could not be compared byte for
