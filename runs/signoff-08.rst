@@ -240,7 +240,19 @@ to ``runs/signoff.csv`` (72 minutes)::
 
 Its figures equal the record run's.
 
-7. Not run
+7. Early checks on the placed grade
+===================================
+
+``make f900-early`` (sign-off's ``--early`` on the placed DEF of the final
+layout's placement, working build, same placement as signoff-08's) was
+run after the sign-off, not before routing: during the layouts the placed
+databases went on to routing in the same make call, and each layout was
+judged by the flow's slack and the full runs instead::
+
+    SIGNOFF PARTIAL eri_engine_tall_f900 (not signed off): 5 passed (lock,
+    placement, exceptions, constrained, sdc)
+
+8. Not run
 ==========
 
 The three-part ``make signoff`` (releases 1.0, 1.1 and 1.2) was not run.
