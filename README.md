@@ -342,8 +342,8 @@ switched straps on the placed DEF and its configuration's `lock,design`,
 and then `make f900-ci`: the files of releases 1.0, 1.1 and 1.2 compared
 with commits `28ea688` and `6c365ec`, the grade's synthesis and placement,
 its floorplan check, its switched straps and its configuration's
-`lock,design`. It took 30 minutes on a clean checkout of commit `f50e1ac`
-with an empty HOME, on a machine busy with two sign-off runs.
+`lock,design`. It took 23 minutes on a clean checkout of commit `044fe83`
+with an empty HOME (30 minutes on `f50e1ac` beside two sign-off runs).
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
