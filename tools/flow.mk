@@ -144,3 +144,26 @@ f900-equiv:
 	  -e "s|@THREADS@|$(F900_EQUIV_THREADS)|" tools/eqcheck_f900.yaml > $(F900_EQUIV_DIR)/job.yaml
 	cd $$(realpath $(F900_EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -3 eqcheck.out; exit $$status
+
+# ==========================================================================
+# Revision B of the 900 MHz grade: equivalence of the hand-off netlist
+# ==========================================================================
+# The grade's job against revision B's renamed hand-off netlist, module
+# eri_engine_tall_f900b, with the hints of release 1.3's synthesis, which
+# revision B lays out again.
+F900B_EQUIV_DIR     = $(BUILD_DIR)/f900b/equiv
+F900B_EQUIV_NETLIST = $(F900B_HANDOFF)/eri_engine_tall_f900b.v
+
+.PHONY: f900b-equiv
+f900b-equiv:
+	rm -rf $(F900B_EQUIV_DIR)
+	mkdir -p $(F900B_EQUIV_DIR)/in
+	gatesyn ref --top eri_engine -G CONTRACTION_LANES=$(LANES) --ignore-assertions --threads $(F900_EQUIV_THREADS) \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(F900B_EQUIV_DIR)/in/ref.v $(ECO1_RTL) > $(F900B_EQUIV_DIR)/ref.log 2>&1
+	python3 tests/tall/remove_ports.py $(F900B_EQUIV_NETLIST) $(F900B_EQUIV_DIR)/in/net.v \
+	  --module eri_engine_tall_f900b --port scan_out
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@STAGES@|$$(realpath $(F900_DIR)/synth/stages)|" \
+	  -e "s|@THREADS@|$(F900_EQUIV_THREADS)|" tools/eqcheck_f900b.yaml > $(F900B_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(F900B_EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; exit $$status
