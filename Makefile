@@ -1161,3 +1161,313 @@ f900-pins: $(TALL_RESULTS)/3_place.odb
 	  echo "# which its pin placer wrote; sourced by flow/f900/pins.tcl."; \
 	  grep "^place_pin " $(TALL_RESULTS)/3_2_place_iop.tcl; } > flow/f900/pins_tall.tcl
 	grep -c "^place_pin " flow/f900/pins_tall.tcl
+
+# ==========================================================================
+# Revision B of the 900 MHz grade: layout
+# ==========================================================================
+# eri_engine_tall_f900b is the grade on release 1.3's netlist with hold
+# fixed at its causes. Its files are in flow/f900b and its results in
+# build/f900b; the grade's files serve where they need no change.
+F900B_DIR      = $(BUILD_DIR)/f900b
+F900B_WORK     = $(F900B_DIR)/flow
+F900B_RESULTS  = $(F900B_WORK)/results/asap7/eri_engine/base
+F900B_REPORTS  = $(F900B_WORK)/reports/asap7/eri_engine/base
+F900B_LOGS     = $(F900B_WORK)/logs/asap7/eri_engine/base
+F900B_FLOW     = $(FLOW_CMD) DESIGN_CONFIG=$(PROJECT_DIR)/flow/f900b/config.mk \
+                 WORK_HOME=$(F900B_WORK) SYNTH_NETLIST_FILES=$(F900_NETLIST)
+F900B_SETTINGS = flow/f900b/config.mk $(F900_SETTINGS)
+STAGE_f900bplace = $(STAGE_f900place) flow/f900b/config.mk
+STAGE_f900bcts   = $(F900B_SETTINGS) $(STAGE_f900cts) $(wildcard flow/f900b/*.tcl)
+STAGE_f900broute = $(F900B_SETTINGS) flow/scripts/route_supplies.tcl flow/f900b/grt_repair.tcl
+STAGE_f900bfinal = $(F900B_SETTINGS) flow/scripts/final.tcl
+STAGE_f900beco   = $(F900B_SETTINGS) flow/f900b/eco.tcl
+
+.PHONY: f900b-place f900b-cts f900b-route f900b-final f900b-eco f900b-layout
+f900b-place: $(F900B_RESULTS)/3_place.odb
+f900b-cts:   $(F900B_RESULTS)/4_cts.odb
+f900b-route: $(F900B_RESULTS)/5_route.odb
+f900b-final: $(F900B_RESULTS)/6_final.gds
+f900b-eco:   $(F900B_REPORTS)/eco.rpt
+f900b-layout: $(F900B_DIR)/final/eri_engine.def
+
+$(STAMP_DIR)/f900bplace.sha: $(F900_NETLIST)
+
+$(F900B_RESULTS)/3_place.odb: $(STAMP_DIR)/f900bplace.sha
+	$(F900B_FLOW) place
+
+$(F900B_RESULTS)/4_cts.odb: $(F900B_RESULTS)/3_place.odb $(STAMP_DIR)/f900bcts.sha
+	$(F900B_FLOW) do-cts
+
+$(F900B_RESULTS)/5_route.odb: $(F900B_RESULTS)/4_cts.odb $(STAMP_DIR)/f900broute.sha
+	$(F900B_FLOW) do-route
+
+$(F900B_REPORTS)/eco.rpt: $(F900B_RESULTS)/5_route.odb $(STAMP_DIR)/f900beco.sha
+	ECO_SDC_FILE=$(F900_SDC) \
+	  $(F900B_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/f900b/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  || { [ ! -f $@ ] || mv -f $@ $(@:.rpt=-failed.rpt); exit 1; }
+	if [ -f $(F900B_RESULTS)/5_4_eco.odb ]; then \
+	  cp -p $(F900B_RESULTS)/5_4_eco.odb $(F900B_RESULTS)/5_route.odb; \
+	  cp -p $(F900B_RESULTS)/5_4_eco.sdc $(F900B_RESULTS)/5_route.sdc; \
+	elif ! cmp -s $(F900B_RESULTS)/5_3_fillcell.odb $(F900B_RESULTS)/5_route.odb; then \
+	  cp -p $(F900B_RESULTS)/5_3_fillcell.odb $(F900B_RESULTS)/5_route.odb; \
+	  cp -p $(F900B_RESULTS)/5_1_grt.sdc $(F900B_RESULTS)/5_route.sdc; \
+	fi
+
+$(F900B_RESULTS)/6_final.gds: $(F900B_REPORTS)/eco.rpt $(STAMP_DIR)/f900bfinal.sha
+	$(F900B_FLOW) do-final do-gds
+
+$(F900B_DIR)/final/eri_engine.def: $(F900B_RESULTS)/6_final.gds
+	mkdir -p $(F900B_DIR)/final
+	cp $(F900B_RESULTS)/6_final.def $(F900B_DIR)/final/eri_engine.def
+	cp $(F900B_RESULTS)/6_final.gds $(F900B_DIR)/final/eri_engine.gds
+	cp $(F900B_RESULTS)/6_final.v $(F900B_DIR)/final/eri_engine.v
+
+# ==========================================================================
+# Revision B: hold classes and clock arrivals on the final database
+# ==========================================================================
+F900B_CHECKS = $(F900B_DIR)/checks
+F900B_ODB    = $(F900B_RESULTS)/6_final.odb
+
+.PHONY: f900b-hold-classes f900b-clocks
+f900b-hold-classes:
+	$(F900B_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
+
+f900b-clocks:
+	@mkdir -p $(F900B_CHECKS)
+	CLOCK_DB=$(F900B_ODB) CLOCK_SPEF=$(F900B_RESULTS)/6_final.spef CLOCK_SDC=$(F900_SDC) \
+	  CLOCK_REPORT=$(F900B_CHECKS)/clocks.txt CLOCK_ARRIVALS=$(F900B_CHECKS)/arrivals.tsv \
+	  $(F900B_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/f900b/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  > $(F900B_CHECKS)/clocks.log 2>&1 || { tail -5 $(F900B_CHECKS)/clocks.log; exit 1; }
+	cat $(F900B_CHECKS)/clocks.txt
+
+# ==========================================================================
+# Revision B: hand-off views under its name, footprint and latencies
+# ==========================================================================
+# The block's view scripts on revision B's database, one corner and one
+# mode a session; the set takes eri_engine_tall_f900b throughout. The
+# abstract is compared with release 1.2's, row_clk's insertion delay with
+# release 1.2's models and core_clk's and apb_clk's with release 1.3's
+# (make f900-handoff-views); each check must also fail on a bad copy.
+F900B_VIEWS   = $(F900B_DIR)/views
+F900B_HANDOFF = $(F900B_DIR)/handoff
+
+.PHONY: f900b-handoff-views f900b-check-views f900b-check-abstract f900b-check-models
+.PHONY: f900b-check-pin-order f900b-check-footprint f900b-footprint-bad
+f900b-handoff-views:
+	$(MAKE) --no-print-directory handoff-views SDC=$(F900_SDC) HANDOFF_DIR=$(F900B_VIEWS) HANDOFF_RESULTS=$(F900B_RESULTS)
+	python3 flow/f900b/rename_views.py $(F900B_VIEWS) $(F900B_HANDOFF)
+
+f900b-check-views:
+	@failed=""; \
+	$(MAKE) --no-print-directory check-views SDC=$(F900_SDC) HANDOFF_DIR=$(F900B_VIEWS) HANDOFF_DB=$(F900B_ODB) \
+	  VIEWS_WORK=$(F900B_CHECKS)/views || failed="$$failed views"; \
+	python3 tests/f900b/check_names.py $(F900B_VIEWS) $(F900B_HANDOFF) --work $(F900B_CHECKS)/names \
+	  --timer "$(VIEWS_TIMER)" || failed="$$failed names"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+f900b-check-abstract:
+	python3 tests/f900/compare_abstract.py $(TALL_HANDOFF)/eri_engine_tall.lef eri_engine_tall \
+	  $(F900B_HANDOFF)/eri_engine_tall_f900b.lef eri_engine_tall_f900b
+
+f900b-check-models:
+	@mkdir -p $(F900B_CHECKS)
+	@status=0; \
+	python3 tests/f900/compare_models.py $(TALL_HANDOFF) eri_engine_tall $(F900B_HANDOFF) eri_engine_tall_f900b \
+	  --limit-ps $(F900_MODELS_LIMIT) --held row_clk > $(F900B_CHECKS)/models_12.txt || status=1; \
+	python3 tests/f900/compare_models.py $(F900_HANDOFF) eri_engine_tall_f900 $(F900B_HANDOFF) eri_engine_tall_f900b \
+	  --limit-ps $(F900_MODELS_LIMIT) --held core_clk apb_clk > $(F900B_CHECKS)/models_13.txt || status=1; \
+	echo "against release 1.2 (row_clk held):"; grep -v "^row bus" $(F900B_CHECKS)/models_12.txt; \
+	echo "against release 1.3 (core_clk and apb_clk held):"; grep -v "^row bus" $(F900B_CHECKS)/models_13.txt; \
+	exit $$status
+
+f900b-check-pin-order:
+	python3 tests/tall/pin_order.py $(TALL_HANDOFF)/eri_engine_tall_pins.txt $(F900B_HANDOFF)/eri_engine_tall_f900b_pins.txt
+
+f900b-check-footprint: f900b-check-abstract f900b-check-models f900b-check-pin-order f900b-footprint-bad
+
+# Each comparison must fail on a bad copy of revision B's views: a pin
+# moved one track, row_clk's model 5 ps later, and core_clk's 5 ps later.
+F900B_BAD = $(F900B_CHECKS)/bad
+f900b-footprint-bad:
+	@rm -rf $(F900B_BAD) && mkdir -p $(F900B_BAD)
+	@python3 tests/f900/bad_views.py $(F900B_HANDOFF) eri_engine_tall_f900b $(F900B_BAD)
+	@if python3 tests/f900/compare_abstract.py $(TALL_HANDOFF)/eri_engine_tall.lef eri_engine_tall \
+	  $(F900B_BAD)/eri_engine_tall_f900b.lef eri_engine_tall_f900b > $(F900B_BAD)/abstract.txt; then \
+	  echo "FAIL  footprint checks  the abstract comparison passes a moved pin"; exit 1; fi
+	@if python3 tests/f900/compare_models.py $(TALL_HANDOFF) eri_engine_tall $(F900B_BAD) eri_engine_tall_f900b \
+	  --limit-ps $(F900_MODELS_LIMIT) --held row_clk > $(F900B_BAD)/models_12.txt; then \
+	  echo "FAIL  footprint checks  the model comparison passes a shifted row_clk"; exit 1; fi
+	@python3 tests/f900b/shift_model.py $(F900B_HANDOFF) eri_engine_tall_f900b core_clk 5 $(F900B_BAD)/core
+	@if python3 tests/f900/compare_models.py $(F900_HANDOFF) eri_engine_tall_f900 $(F900B_BAD)/core eri_engine_tall_f900b \
+	  --limit-ps $(F900_MODELS_LIMIT) --held core_clk apb_clk > $(F900B_BAD)/models_13.txt; then \
+	  echo "FAIL  footprint checks  the model comparison passes a shifted core_clk"; exit 1; fi
+	@grep -E "^FAIL|row_clk .*moved|core_clk .*moved" $(F900B_BAD)/abstract.txt $(F900B_BAD)/models_12.txt \
+	  $(F900B_BAD)/models_13.txt | head -6
+	@echo "PASS  footprint checks  each fails on its bad copy (pin moved one track, row_clk +5 ps, core_clk +5 ps)"
+
+# ==========================================================================
+# Revision B: release files unchanged and release DEF digests
+# ==========================================================================
+# Every file that the builds of releases 1.0 to 1.3 read, as released; the
+# final DEFs of releases 1.0 to 1.3 as this build made them, against the
+# four digests in runs/release_defs.sha256 (RELEASE_DIGESTS_WRITE=1 writes
+# the file from this build instead).
+F900B_RELEASE_DEFS = $(RELEASE_DEFS) build/f900/final/eri_engine.def
+
+.PHONY: f900b-check-frozen f900b-release-defs
+f900b-check-frozen:
+	python3 tests/f900b/check_frozen.py
+
+f900b-release-defs:
+	@if [ "$(RELEASE_DIGESTS_WRITE)" = 1 ]; then \
+	  sha256sum $(F900B_RELEASE_DEFS) > runs/release_defs.sha256 && cat runs/release_defs.sha256; \
+	else \
+	  test $$(grep -c . runs/release_defs.sha256) -eq 4 || { echo "runs/release_defs.sha256 holds no four digests"; exit 1; }; \
+	  sha256sum -c runs/release_defs.sha256; \
+	fi
+
+# ==========================================================================
+# Revision B: own checks on the final database
+# ==========================================================================
+# The grade's checks on revision B's layout. The netlist runs read the
+# chain report that the scan reorder wrote. The final check adds the
+# target on the SLVT share (release 1.3's 10.4%), the hold classes the
+# target on hold buffers (1,000), and the reference check compares the
+# register that each budget counts from in the flow and in sign-off, and
+# must fail on a copy of sign-off's tables with every reference moved.
+F900B_SIGNOFF_DIR = $(BUILD_DIR)/signoff/f900b
+F900B_CONFIG      = signoff/eri_engine_tall_f900b.toml
+F900B_SLVT_MAX    = 10.4
+F900B_HOLD_MAX    = 1000
+
+.PHONY: f900b-check-place f900b-netlist f900b-check-final f900b-check-spares f900b-check-hold
+.PHONY: f900b-check-edges f900b-check-bumps f900b-check-ir f900b-check-reference f900b-check-floorplan
+f900b-check-place:
+	@mkdir -p $(F900B_CHECKS)
+	@for mode in func_on func_off shift flow; do \
+	  env CHECK_ODB=$(F900B_ODB) CHECK_SDC=$(F900_SDC) CHECK_LEFS="$(CHECK_LEFS)" \
+	  CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_DIR=$(F900B_CHECKS) FLOORPLAN_TCL_DIR=flow/tall \
+	  $$( [ $$mode = flow ] || echo SIGNOFF_MODE=$$mode ) \
+	  $$( [ $$mode = func_on ] || echo CHECK_SDC_ONLY=1 ) \
+	  $(PLACE_CHECK_CMD) flow/scripts/check_place.tcl > $(F900B_CHECKS)/place_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) " $(F900B_CHECKS)/place_$$mode.log | sed "s/^/$$mode: /"; \
+	  if grep -qE "\[WARNING STA-[0-9]+\].*(not found|no .* match)" $(F900B_CHECKS)/place_$$mode.log; then \
+	    echo "$$mode: FAIL  sdc/names  a constraint matches nothing"; status=1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+f900b-netlist:
+	$(MAKE) --no-print-directory netlist NETLIST_DB=$(F900B_ODB) NETLIST_DIR=$(F900B_DIR)/netlist \
+	  SCAN_REPORT=$(F900B_REPORTS)/scan_chains.rpt NETLIST_SIM_CMD="$(F900_NETLIST_SIM)"
+	@for name in known power_off bist; do \
+	  grep -q "^netlist_f900_tb: core_clk at 1.111 ns" $(F900B_DIR)/netlist/$$name.log \
+	    || { echo "FAIL  $$name  ran without the grade's core period"; exit 1; }; \
+	done; echo "PASS  core period  known, power_off and bist ran with core_clk at 1.111 ns"
+
+f900b-check-final:
+	@$(F900B_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_final.tcl RUN_LOG_NAME_STEM=check_final \
+	  > $(F900B_DIR)/check_final.log 2>&1; status=$$?; grep -E "^(PASS|FAIL) " $(F900B_DIR)/check_final.log; \
+	share=$$(grep -oE "slvt share +[0-9.]+%" $(F900B_DIR)/check_final.log | grep -oE "[0-9.]+"); \
+	if [ -z "$$share" ]; then echo "FAIL  slvt target  no SLVT share in the report"; exit 1; fi; \
+	if awk "BEGIN { exit !($$share > $(F900B_SLVT_MAX)) }"; then \
+	  echo "FAIL  slvt target  $$share% (at most $(F900B_SLVT_MAX)%)"; exit 1; fi; \
+	echo "PASS  slvt target  $$share% (at most $(F900B_SLVT_MAX)%)"; exit $$status
+
+f900b-check-spares:
+	$(F900B_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
+
+f900b-check-hold: f900b-hold-classes
+	@total=$$(grep -E "^total +[0-9]+" $(F900B_LOGS)/hold_classes.log | awk '{print $$2}'); \
+	if [ -z "$$total" ]; then echo "FAIL  hold target  no total in the hold classes"; exit 1; fi; \
+	if [ $$total -gt $(F900B_HOLD_MAX) ]; then echo "FAIL  hold target  $$total hold buffers (at most $(F900B_HOLD_MAX))"; exit 1; fi; \
+	echo "PASS  hold target  $$total hold buffers (at most $(F900B_HOLD_MAX))"
+
+f900b-check-edges:
+	python3 tests/tall/check_edges.py $(F900B_DIR)/final/eri_engine.def
+
+f900b-check-bumps:
+	@mkdir -p $(F900B_CHECKS)
+	python3 flow/tall/bump_sources.py $(F900B_DIR)/final/eri_engine.def > $(F900B_CHECKS)/sources.txt
+	grep "^sources\." $(F900B_CONFIG) | diff - $(F900B_CHECKS)/sources.txt \
+	  && echo "PASS  feed points  $(F900B_CONFIG) equals the bump script's on the final DEF"
+
+f900b-check-ir:
+	python3 tests/tall/strip_drop.py $(F900B_SIGNOFF_DIR)/ir
+
+f900b-check-reference: f900b-clocks
+	@python3 tests/f900b/check_reference.py $(F900B_CHECKS)/clocks.txt $(F900B_CHECKS)/arrivals.tsv \
+	  $(F900B_SIGNOFF_DIR) > $(F900B_CHECKS)/reference.txt; status=$$?; cat $(F900B_CHECKS)/reference.txt; \
+	rm -rf $(F900B_CHECKS)/bad_reference; \
+	python3 tests/f900b/check_reference.py $(F900B_CHECKS)/clocks.txt $(F900B_CHECKS)/arrivals.tsv \
+	  $(F900B_SIGNOFF_DIR) --write-bad $(F900B_CHECKS)/bad_reference || exit 1; \
+	if python3 tests/f900b/check_reference.py $(F900B_CHECKS)/clocks.txt $(F900B_CHECKS)/arrivals.tsv \
+	  $(F900B_CHECKS)/bad_reference > $(F900B_CHECKS)/bad_reference.txt; then \
+	  echo "FAIL  reference  the check passes a copy with every reference moved"; exit 1; fi; \
+	echo "PASS  reference  fails on the copy with every reference moved"; exit $$status
+
+f900b-check-floorplan:
+	$(F900B_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/tall/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# ==========================================================================
+# Revision B: sign-off
+# ==========================================================================
+# Sign-off, then every own check; the target fails if any part fails.
+.PHONY: signoff-f900b f900b-early f900b-ci
+signoff-f900b: f900b-layout f900-synth
+	@failed=""; \
+	signoff run $(F900B_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(F900B_SIGNOFF_DIR) || failed="$$failed signoff"; \
+	test -f $(TALL_HANDOFF)/eri_engine_tall.lef || $(MAKE) --no-print-directory tall-handoff-views || failed="$$failed tall-handoff-views"; \
+	test -f $(F900_HANDOFF)/eri_engine_tall_f900.lef || $(MAKE) --no-print-directory f900-handoff-views || failed="$$failed f900-handoff-views"; \
+	for check in f900b-check-ir f900b-check-place f900b-netlist f900b-check-final f900b-check-spares \
+	  f900b-check-hold f900b-check-edges f900b-check-bumps f900b-check-frozen f900b-check-reference \
+	  f900b-handoff-views f900b-check-views f900b-check-footprint f900b-equiv; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory f900b-check-floorplan PLACED_DB=$(F900B_ODB) || failed="$$failed f900b-check-floorplan"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+F900B_PLACED_DEF = $(F900B_RESULTS)/3_place.odb.def
+$(F900B_PLACED_DEF): $(F900B_RESULTS)/3_place.odb
+	$(F900B_FLOW) 3_place.odb.def
+
+f900b-early: $(F900B_PLACED_DEF)
+	signoff run $(F900B_CONFIG) --early $(F900B_PLACED_DEF) --out $(BUILD_DIR)/signoff/f900b-early
+
+# The release files, revision B's floorplan and its switched straps, in CI
+f900b-ci: f900b-check-frozen f900b-place f900b-check-floorplan $(F900B_PLACED_DEF)
+	python3 tests/tall/check_edges.py $(F900B_PLACED_DEF)
+	signoff run $(F900B_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/ci-f900b
+
+# ==========================================================================
+# Revision B: hold buffers, power, SLVT and overflow by class
+# ==========================================================================
+# On the layout in build/BREAKDOWN_LAYOUT (f900 for release 1.3, f900b)
+# and the sign-off folder BREAKDOWN_SIGNOFF that timed it: sign-off's
+# per-instance power by class, the stage that chose each SLVT cell and
+# the global-route overflow by place. The layout's hold classes must have
+# been written (make f900-hold-classes or f900b-hold-classes).
+BREAKDOWN_LAYOUT  ?= f900b
+BREAKDOWN_SIGNOFF ?= $(F900B_SIGNOFF_DIR)
+BREAKDOWN_WORK     = $(BUILD_DIR)/$(BREAKDOWN_LAYOUT)/flow
+BREAKDOWN_RESULTS  = $(BREAKDOWN_WORK)/results/asap7/eri_engine/base
+BREAKDOWN_REPORTS  = $(BREAKDOWN_WORK)/reports/asap7/eri_engine/base
+BREAKDOWN_DIR      = $(BUILD_DIR)/breakdown/$(BREAKDOWN_LAYOUT)
+BREAKDOWN_STAGES   = 3_place 4_cts 5_1_grt 5_4_eco 6_final
+
+.PHONY: f900b-breakdown
+f900b-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@for stage in $(BREAKDOWN_STAGES); do \
+	  DUMP_DB=$(BREAKDOWN_RESULTS)/$$stage.odb DUMP_OUT=$(BREAKDOWN_DIR)/$$stage.tsv \
+	  $$( [ $$stage = 6_final ] && echo DUMP_PINS=1 ) \
+	  $(F900B_FLOW) WORK_HOME=$(BREAKDOWN_DIR)/work run RUN_SCRIPT=$(PROJECT_DIR)/tests/f900b/dump_masters.tcl \
+	    RUN_LOG_NAME_STEM=dump_$$stage > $(BREAKDOWN_DIR)/dump_$$stage.log 2>&1 \
+	    || { tail -3 $(BREAKDOWN_DIR)/dump_$$stage.log; exit 1; }; \
+	done
+	python3 tests/f900b/power_classes.py $(BREAKDOWN_SIGNOFF) $(BREAKDOWN_REPORTS)/hold_classes.rpt \
+	  --db-dump $(BREAKDOWN_DIR)/6_final.tsv | tee $(BREAKDOWN_DIR)/power_classes.txt
+	python3 tests/f900b/vt_stages.py $(F900_NETLIST) $(foreach stage,$(BREAKDOWN_STAGES),$(BREAKDOWN_DIR)/$(stage).tsv) \
+	  | tee $(BREAKDOWN_DIR)/vt_stages.txt
+	python3 tests/f900b/overflow_places.py $(BREAKDOWN_WORK)/logs/asap7/eri_engine/base/5_1_grt.log \
+	  $(BUILD_DIR)/$(BREAKDOWN_LAYOUT)/final/eri_engine.def $(BREAKDOWN_REPORTS)/congestion.rpt \
+	  $(BREAKDOWN_REPORTS)/congestion_post_recover_power.rpt | tee $(BREAKDOWN_DIR)/overflow_places.txt

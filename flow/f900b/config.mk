@@ -1,0 +1,28 @@
+# ==========================================================================
+# config.mk : layout settings of revision B of the 900 MHz grade
+# ==========================================================================
+# The grade's settings (flow/f900/config.mk) with hold fixed at its causes:
+# the macros' clock plan, scan chains ordered by clock leaf, a repair
+# margin taken from measurement that pads only the ends that miss it, and
+# SLVT cells taken last. Settings below the include are revision B's own.
+
+include $(PROJECT_DIR)/flow/f900/config.mk
+
+# ==========================================================================
+# Clock trees and repair
+# ==========================================================================
+# Hold margin: the flow's hold at FF read 0.2 ps better than sign-off's on
+# release 1.3's layout (ECO report +12.5 ps, signoff-08 +12.3 ps), rounded
+# up to 1 ps, plus 6 ps kept for flat timing at the chip.
+export POST_CTS_TCL        = $(PROJECT_DIR)/flow/f900b/cts_repair.tcl
+export HOLD_SLACK_MARGIN   = 7
+
+# Global-route repair takes no new SLVT cells and pads only the hold ends
+# that miss the margin; what setup still misses is repaired in the ECO
+# stage, which takes SLVT cells last.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/f900b/grt_repair.tcl
+
+# The ECO stage's threshold recovery keeps 25 ps of setup at SS by its own
+# timing, which read 4.8 ps above the stage's final extraction on the
+# fourth layout (f900b-01).
+export RECOVER_MARGIN = 25
