@@ -28,3 +28,136 @@ fail on one appended line in ``flow/f900/eco.tcl``::
 
     FAIL  1.3 files      217 files equal to 4e8edf9, 1 not
           flow/f900/eco.tcl: differs from line 383: '' -> '# x'
+
+2. Layouts
+==========
+
+Each layout ran from the tree stage (the placement is release 1.3's, the
+same netlist and settings) to the final GDS at eight threads
+(``make f900b-layout``, ``build/f900b``, 7 to 12 minutes). Figures are the
+flow's: hold buffers from ``make f900b-hold-classes``, slacks from the ECO
+stage's report after its repair (setup at SS, hold at FF), clock means
+from ``make f900b-clocks``, model latencies from ``make f900b-check-models``.
+
+Run 1: margin, scan order and a first clock plan
+-------------------------------------------------
+
+All of the plan's first fixes at once: the hold margin from 10 to 7 ps
+(section 3), the scan chains ordered again after the trees by leaf and
+place (``flow/f900b/scan_reorder.tcl``: 3,035 leaf crossings down to
+519, links that capture more than 10 ps late from 481 to 17, chain wire
+from 20,352 to 19,051 um), SLVT cells barred from the first repair after
+the trees and from the repair after global routing, and a first clock
+plan: each leaf that clocks quartet registers got a twin one level higher
+in the tree, and each macro clock gate except the output buffers' was
+moved to the input of its leaf. Hold buffers fell from 2,500 to 1,090
+(scan 26, port 731, macro 315, register to register 18). The quartet
+registers moved 15.5 ps earlier at FF on average (31.5 at SS), but the R
+banks' gates gained almost nothing (8 to 14 ps before the mean at FF), and
+every core_clk register came 8 ps later at SS than in release 1.3,
+because the new leaves loaded the tree above them.
+
+Run 2: macro gates by trial
+---------------------------
+
+Each macro gate was given a buffer of its own on the net one or more
+levels higher, of three sizes, keeping the trial whose macro clock came
+nearest 25 ps before the register mean at FF. The macro clocks moved to
+25 to 38 ps before the mean at placement estimates, and macro buffers
+fell to 198, but port buffers rose to 929, and the models read core_clk
+19.7 ps later at SS than release 1.3's and row_clk 4.9 ps later than
+release 1.2's: the trial buffers hung on trunk nets of the tree and the
+quartet twins on branch nets, and both slowed every register below.
+
+Run 3: no quartet twins
+-----------------------
+
+The quartet twins were taken out (the plan's one lever that moves
+registers earlier, at the price of the other registers of the same
+branches), and the data input ports' buffers set to the smallest RVT
+buffer. Hold buffers fell to 932 (scan 4, port 783, macro 126, register
+to register 19), but core_clk still read 10.6 ps later at SS in the
+models than release 1.3's: three macro trial buffers sat on a trunk net
+that also clocks registers (``clknet_leaf_0_core_clk`` gained 9 fF and
+5 ps at FF). The ECO stage's threshold recovery swapped 500 SLVT cells.
+
+Run 4: macro gates on macro nets only
+-------------------------------------
+
+The plan now moves a macro gate only to a net whose every sink below is
+a planned macro gate, so no register's clock moves, and first resizes
+the buffers of those nets to the size that clocks their macros earliest
+(the tree builder had put all R bank gates, the Boys table and two E
+buffers under ``clkbuf_1_1_0``, a branch of macros alone, with BUFx2 to
+BUFx5 cells below it). At placement estimates every R bank clock came
+24 to 36 ps before the register mean at FF and the register mean did
+not move. On the routed layout core_clk's register mean was 308.0 ps at
+SS against release 1.3's 307.4, and its latest register the same. Hold
+buffers, however, came to 1,475 (scan 6, port 1,101, macro 358), with
+the Boys table and E buffer 3, which kept their leaves, at 242 of the
+macro buffers. The recovery, now taking back a batch in halves down to
+single cells, swapped 2,065 of 2,998 SLVT cells, and setup at SS read
+20.0 ps by its own timing and 15.3 ps after the stage's extraction.
+
+The port class moved by 300 buffers between runs 3 and 4 on the row bus
+alone, whose tree, registers and constraints were the same in both, so
+most of the difference between these runs is the repair's own spread.
+Both runs repaired hold twice, after the trees on placement estimates and
+after global routing; on the row bus path of ``row_in_data[417]`` the
+first repair put in a buffer that the second then topped with one more,
+and the path ended 26 ps over a 7 ps margin with both.
+
+Run 5: hold after global routing only
+-------------------------------------
+
+The repair after the trees was limited to setup, leaving hold to the
+repair after global routing and to the ECO stage. Hold buffers rose to
+1,697 (port 1,184, macro 500). The ECO stage's log showed the cause of
+much of the excess in every run: its hold repair found 6 ends under the
+7 ps margin, met the margin everywhere by its 14th step with 107 buffers,
+and went on to 253, because the repair by default also keeps slack in
+hand at ends that already meet the margin. The quartet paths ended with
+20 to 30 ps of hold slack on one or two buffers each.
+
+Run 6: pad only the ends that miss
+----------------------------------
+
+Every hold repair now pads only the ends that miss the margin
+(``-hold_missed_only``; after global routing by a wrapper in the hook
+``flow/f900b/grt_repair.tcl``), and the repair after the trees repairs
+hold again. Hold buffers came to 733 (port 648: quartet 383, row bus
+260; macro 85: Boys table 58, E buffer 3 15; scan 0; register to
+register 0), the ECO stage put in 13. Setup at SS +19.4 ps and hold at FF
++6.9 ps after the ECO stage; cell area 9,136 um2 (``make
+f900b-check-final``), SLVT 1.3% (828 of 63,163 cells), 60 tracks over at
+the first global route (85 in release 1.3). The models: core_clk within
+0.9 ps of release 1.3's at FF but 5.8 ps earlier at SS, because the Boys
+table's clock moved 12 ps before the earliest macro clock of release
+1.3's tree, which the models' earliest arrival counts; row_clk 4.7 ps
+later than release 1.2's at SS (release 1.3: 2.4 ps), with the row tree's
+paths within 1 ps of release 1.3's.
+
+Run 7: no macro clock before the earliest
+-----------------------------------------
+
+The plan now keeps every macro clock at or after the earliest macro clock
+of the builder's tree (the output buffers', 142.4 ps at FF and 256.2 ps
+at SS at placement estimates), at both corners, in its sizing and in its
+trials. Hold buffers came to 658 (port 644: quartet 383 and row bus 260
+as before; macro 13; register to register 1; scan 0), setup at SS
++21.0 ps and hold at FF +7.1 ps after the ECO stage, cell area
+9,113 um2, SLVT 1.4% (911 of 63,020 cells), 72 tracks over at the first
+global route. core_clk and apb_clk came within 0.6 and 1.7 ps of release
+1.3's models. row_clk read 5.0 ps later than release 1.2's at SS: the
+routed root net of release 1.2's row tree reached the west branch
+``clkbuf_3_0__f_row_clk`` 4.3 ps later than in release 1.3 (46.4 to
+50.7 ps through the branch at SS), so its seven leaves, the earliest of
+release 1.3, moved from 145.3 to 149.8 ps. With the branch's LVT twin on
+the final database of run 7 and its parasitics, those leaves came 10 ps
+earlier and the flow's estimate of the models' mean (the mean of the
+earliest and latest register) 5.1 ps earlier.
+
+``make f900b-early`` ran on the placed DEF (the same placement in every
+run) while run 7 built its trees: SIGNOFF PARTIAL, 5 passed (lock,
+placement, sdc among them), nothing failed. The layouts before had been
+judged by the flow's figures.

@@ -7,6 +7,21 @@ source $::env(FLOORPLAN_TCL_DIR)/domains.tcl
 set block [ord::get_db_block]
 
 # ==========================================================================
+# Row clock trim
+# ==========================================================================
+# With release 1.2's row tree in place, the routed root net reached the
+# west branch clkbuf_3_0__f 4.3 ps later at SS than in release 1.3, and
+# the models read the row clock's mean insertion 5.0 ps later than release
+# 1.2's (f900b-01, run 7). The branch's LVT twin, the same shape, takes
+# about 10 ps off its seven leaves and brings the models' mean back by
+# about 5 ps.
+set row_branch [$block findInst clkbuf_3_0__f_row_clk]
+if {$row_branch eq "NULL"} {
+    error "cts_repair: no row clock branch clkbuf_3_0__f_row_clk"
+}
+$row_branch swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# ==========================================================================
 # Output buffer clock gates
 # ==========================================================================
 # As in the grade: the gates that iout_ready enables are clocked two
