@@ -1458,16 +1458,49 @@ BREAKDOWN_STAGES   = 3_place 4_cts 5_1_grt 5_4_eco 6_final
 f900b-breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)
 	@for stage in $(BREAKDOWN_STAGES); do \
-	  DUMP_DB=$(BREAKDOWN_RESULTS)/$$stage.odb DUMP_OUT=$(BREAKDOWN_DIR)/$$stage.tsv \
+	  env DUMP_DB=$(BREAKDOWN_RESULTS)/$$stage.odb DUMP_OUT=$(BREAKDOWN_DIR)/$$stage.tsv \
 	  $$( [ $$stage = 6_final ] && echo DUMP_PINS=1 ) \
 	  $(F900B_FLOW) WORK_HOME=$(BREAKDOWN_DIR)/work run RUN_SCRIPT=$(PROJECT_DIR)/tests/f900b/dump_masters.tcl \
 	    RUN_LOG_NAME_STEM=dump_$$stage > $(BREAKDOWN_DIR)/dump_$$stage.log 2>&1 \
 	    || { tail -3 $(BREAKDOWN_DIR)/dump_$$stage.log; exit 1; }; \
 	done
 	python3 tests/f900b/power_classes.py $(BREAKDOWN_SIGNOFF) $(BREAKDOWN_REPORTS)/hold_classes.rpt \
-	  --db-dump $(BREAKDOWN_DIR)/6_final.tsv | tee $(BREAKDOWN_DIR)/power_classes.txt
+	  --db-dump $(BREAKDOWN_DIR)/6_final.tsv > $(BREAKDOWN_DIR)/power_classes.txt; \
+	  status=$$?; cat $(BREAKDOWN_DIR)/power_classes.txt; exit $$status
 	python3 tests/f900b/vt_stages.py $(F900_NETLIST) $(foreach stage,$(BREAKDOWN_STAGES),$(BREAKDOWN_DIR)/$(stage).tsv) \
-	  | tee $(BREAKDOWN_DIR)/vt_stages.txt
+	  > $(BREAKDOWN_DIR)/vt_stages.txt; status=$$?; cat $(BREAKDOWN_DIR)/vt_stages.txt; exit $$status
 	python3 tests/f900b/overflow_places.py $(BREAKDOWN_WORK)/logs/asap7/eri_engine/base/5_1_grt.log \
 	  $(BUILD_DIR)/$(BREAKDOWN_LAYOUT)/final/eri_engine.def $(BREAKDOWN_REPORTS)/congestion.rpt \
-	  $(BREAKDOWN_REPORTS)/congestion_post_recover_power.rpt | tee $(BREAKDOWN_DIR)/overflow_places.txt
+	  $(BREAKDOWN_REPORTS)/congestion_post_recover_power.rpt > $(BREAKDOWN_DIR)/overflow_places.txt; \
+	  status=$$?; cat $(BREAKDOWN_DIR)/overflow_places.txt; exit $$status
+
+# ==========================================================================
+# Revision B: pictures
+# ==========================================================================
+F900B_GRT_DEF  = $(F900B_RESULTS)/5_1_grt.odb.def
+F900B_PICTURES = $(F900B_DIR)/pictures
+
+.PHONY: f900b-picture f900b-picture-routed f900b-congestion
+$(F900B_GRT_DEF): $(F900B_RESULTS)/5_1_grt.odb
+	$(F900B_FLOW) 5_1_grt.odb.def
+
+f900b-picture: $(F900B_PLACED_DEF)
+	mkdir -p $(F900B_PICTURES) doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(F900B_PLACED_DEF) PICTURE_FILE=$(F900B_PICTURES)/placement.png \
+	  $(F900B_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+	convert $(F900B_PICTURES)/placement.png -resize 1000x -colors 128 doc/images/f900b_placement.png
+
+f900b-picture-routed:
+	mkdir -p $(F900B_PICTURES) doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(F900B_DIR)/final/eri_engine.def PICTURE_FILE=$(F900B_PICTURES)/routed.png \
+	  $(F900B_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_routed
+	convert $(F900B_PICTURES)/routed.png -resize 1000x -colors 128 doc/images/f900b_routed.png
+
+f900b-congestion: $(F900B_GRT_DEF)
+	mkdir -p $(F900B_PICTURES) doc/images
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(F900B_GRT_DEF) CONGESTION_STEM=$(F900B_PICTURES)/congestion \
+	  $(F900B_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	convert $(F900B_PICTURES)/congestion_All.png -resize 1000x -colors 64 doc/images/f900b_congestion.png

@@ -161,3 +161,43 @@ earliest and latest register) 5.1 ps earlier.
 run) while run 7 built its trees: SIGNOFF PARTIAL, 5 passed (lock,
 placement, sdc among them), nothing failed. The layouts before had been
 judged by the flow's figures.
+
+Run 8: the row clock trimmed
+----------------------------
+
+The west branch of release 1.2's row tree became its LVT twin after the
+trees (``flow/f900b/cts_repair.tcl``). The models now read row_clk 3.9 ps
+earlier than release 1.2's at SS and 0.4 ps at FF (limit 4), core_clk
+within 0.4 and 0.7 ps of release 1.3's and apb_clk within 1.5 and 1.6 ps.
+Hold buffers 690 (port 678: quartet 383, row bus 290 and APB 5; macro 12;
+scan 0; register to register 0), setup at SS +19.2 ps and hold at FF
++7.4 ps after the ECO stage, SLVT cells 682 after the recovery (2,412
+before it), 49 overflowed gcell edges at the first global route (84 in
+release 1.3: R bank 3's pin edge 24, the band 14, R banks 0 and 2 11).
+This layout went to sign-off (signoff-09); its final DEF's digest is in
+the sign-off record.
+
+3. Summary
+==========
+
+The following table gives each run's figures from the flow.
+
+=====  =======  =====  =====  =====  ======  ========  ==========  ===============
+Run    Hold     Port   Macro  Scan   Setup   Hold FF   SLVT cells  Models (ps)
+       buffers                       SS ps   ps                    row/core/apb
+=====  =======  =====  =====  =====  ======  ========  ==========  ===============
+1.3    2,500    1,118  580    783    +33.3   +12.5     6,745       2.4/0/0
+1      1,090    731    315    26     +27.7   +10.3     not read    not read
+2      1,176    929    198    29     +22.1   +8.7      3,251       4.9/19.7/1.8
+3      932      783    126    4      +29.4   +7.5      4,728       2.7/10.6/1.7
+4      1,475    1,101  358    6      +15.3   +11.7     933         not read
+5      1,697    1,184  500    7      +19.9   +9.8      822         not read
+6      733      648    85     0      +19.4   +6.9      828         4.7/5.8/0.8
+7      658      644    13     0      +21.0   +7.1      911         5.0/0.6/1.7
+8      690      678    12     0      +19.2   +7.4      682         3.9/0.7/1.6
+=====  =======  =====  =====  =====  ======  ========  ==========  ===============
+
+Models are the largest change of the mean insertion delay over the six
+models, in ps either way, against release 1.2's models for row_clk and
+release 1.3's for core_clk and apb_clk (limit 4 ps each). Not read: figures not taken before the next run replaced the
+build.

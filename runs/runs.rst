@@ -74,6 +74,7 @@ signoff-07   tall-01/4  tall tile SIGNOFF PASS: 28 passed
              tall-01/4  tall tile --release SIGNOFF PASS: 29 passed
 signoff-08   f900-01/7  900 MHz grade SIGNOFF PASS: 28 passed
              f900-01/7  900 MHz grade --release SIGNOFF PASS: 29 passed
+signoff-09   f900b-01/8 revision B SIGNOFF FAIL: 27 passed; goals failed
 ===========  =========  ==================================================
 
 ECO 1 is recorded in ``eco1-01.rst``: the stage on the release 1.0 final
@@ -83,3 +84,6 @@ tall-01/4 are sign-off's, from a run on the working build before
 signoff-07.
 The 900 MHz grade's layouts are recorded in ``f900-01.rst``; the slacks of
 f900-01/7 are sign-off's (signoff-08), the others the flow's.
+Revision B's layouts are recorded in ``f900b-01.rst``, with release 1.3
+rebuilt before them; the slacks of f900b-01/8 in signoff-09 are
+sign-off's, the others the flow's.

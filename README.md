@@ -30,6 +30,57 @@ picture and congestion map are `doc/images/f900_placement.png` and
 
 ## Status
 
+**Revision B of the 900 MHz grade**, `eri_engine_tall_f900b`
+(`doc/f900b.rst`), is in progress and is **not signed off**; no release
+1.4 is declared. It is release 1.3's netlist laid out again with its hold
+fixed at the causes: the scan chains ordered by clock leaf after the
+trees, the macro clocks planned before the register mean on the macro
+branches of the tree, a 7 ps hold margin (the flow-to-sign-off difference
+plus 6 ps for flat timing at the chip) that pads only the ends that miss
+it, SLVT cells taken last with a threshold recovery on the routed
+database, and release 1.2's row tree with its west branch trimmed to
+hold the row clock's latency. In signoff-09 (`runs/signoff-09.rst`,
+working build at commit `65383f7`, layout f900b-01 run 8), `make
+signoff-f900b SIGNOFF_RECORD=--record` gave SIGNOFF FAIL: 27 passed, and
+the two goals of the revision failed, `power_mw` 74.70 mW (at most 74.5)
+and `cell_area_um2` 9,191.2 um2 (at most 9,150); every own check passed.
+The cause is read in the breakdown by class: 1,810 fewer hold buffers
+saved 150 um2 and 0.31 mW, and setup repaired without SLVT cells took
+108 um2 and 0.31 mW of larger cells. The release run (releases 1.0 to 1.3
+rebuilt from a clean checkout against the four digests, then sign-off
+with `--record` and `--release`) was not run.
+
+| Figure | Release 1.3 (signoff-08) | Revision B (signoff-09) | Target |
+|---|---|---|---|
+| Setup, SS, func_on and func_off; shift | +32.9 ps; +5.05 ns | +25.3 ps; +5.06 ns | no violation |
+| Hold, FF, every mode | +12.3 ps | +6.5 ps | at least +6 ps |
+| Power at the (dd\|dd) window | 74.77 mW | 74.70 mW | at most 74.5 mW (goal, missed) |
+| Cell area | 9,233.95 um2 | 9,191.2 um2 | at most 9,150 um2 (goal, missed) |
+| Hold buffers | 2,500 (port 1,118, scan 783, macro 580, functional 19) | 690 (port 678, macro 12) | at most 1,000 |
+| SLVT share | 10.4% | 1.1% (682 of 64,066 cells) | at most 10.4% |
+| Global route overflow, first route | 84 gcell edges | 49 | at most 84 |
+| Static IR drop, AON/ERI/VSS; strip | 1.49/2.19/2.20%; 0.48, 1.02% | 1.69/2.18/2.19%; 0.60, 1.02% | at most 2.4% |
+| row_clk models against release 1.2 | +2.4 ps SS, +2.2 ps FF | -3.9 ps SS, -0.4 ps FF | within 4 ps |
+| core_clk, apb_clk models against release 1.3 | | +0.4/-0.7 ps, -1.5/-1.6 ps | within 4 ps |
+| Budget reference registers, flow against sign-off | | same or within 0.58 ps | within 1 ps |
+| Abstract | equal to release 1.2's | equal to release 1.2's | equal but the name |
+
+| Placement | Routed | Congestion at global route |
+|---|---|---|
+| ![placement](doc/images/f900b_placement.png) | ![routed](doc/images/f900b_routed.png) | ![congestion](doc/images/f900b_congestion.png) |
+
+The pictures are of layout f900b-01 run 8 (`make f900b-picture`,
+`f900b-picture-routed`, `f900b-congestion` on the working build). Release
+1.3 was rebuilt twice from clean checkouts of `4e8edf9` before the first
+change, with one DEF digest, equal to signoff-08's; it is the fourth line
+of `runs/release_defs.sha256` (`make f900b-release-defs`), and `make
+f900b-check-frozen` holds every file of releases 1.0 to 1.3. Open for
+revision B: both goals (the next attempts are in `doc/f900b.rst`, section
+6), the port hold buffers (678, the quartet stream and the row bus, whose
+cause is the derate on the clock paths with no common path credit from a
+budget's reference register), the row clock's latency 3.9 ps from its
+limit, and the release run.
+
 **Release 1.3** is declared at commit `4e8edf9`; later commits change
 documents and records only. It adds the 900 MHz
 grade `eri_engine_tall_f900` (`doc/f900.rst`): release 1.2's tile, function
@@ -342,7 +393,9 @@ switched straps on the placed DEF and its configuration's `lock,design`,
 and then `make f900-ci`: the files of releases 1.0, 1.1 and 1.2 compared
 with commits `28ea688` and `6c365ec`, the grade's synthesis and placement,
 its floorplan check, its switched straps and its configuration's
-`lock,design`. It took 23 minutes on a clean checkout of commit `044fe83`
+`lock,design`, and then `make f900b-ci`: the files of releases 1.0 to 1.3
+compared with their commits, revision B's placement, floorplan check,
+switched straps and configuration's `lock,design`. It took 23 minutes on a clean checkout of commit `044fe83`
 with an empty HOME (30 minutes on `f50e1ac` beside two sign-off runs).
 Results go to `build/`, which may be a link to a scratch folder.
 
@@ -426,6 +479,10 @@ their versions and the step each runs are listed in `tools/README.rst`.
 | `make f900-check-frozen`, `release-defs` | the files of releases 1.0 to 1.2 against their commits; the release DEFs against `runs/release_defs.sha256` |
 | `make f900-row-tree`, `f900-pins` | rewrite release 1.2's row clock tree and pin places into `flow/f900` from a release 1.2 build |
 | `make signoff-f900`, `f900-ci` | the grade's sign-off with its own checks; its CI steps |
+| `make f900b-layout`, `f900b-early`, `f900b-picture`, `f900b-picture-routed`, `f900b-congestion` | revision B's layout to `build/f900b/final` from release 1.3's netlist, its early sign-off checks and pictures |
+| `make f900b-hold-classes`, `f900b-clocks`, `f900b-breakdown` | revision B's hold buffers by class, clock arrivals and reference registers, and power, SLVT and overflow by class (`BREAKDOWN_LAYOUT=f900` for release 1.3) |
+| `make f900b-check-frozen`, `f900b-release-defs` | the files of releases 1.0 to 1.3 against their commits; the four release DEFs against `runs/release_defs.sha256` |
+| `make signoff-f900b`, `f900b-ci` | revision B's sign-off with its own checks (reference registers, latencies against releases 1.2 and 1.3, hold and SLVT targets); its CI steps |
 
 ## Documents
 
@@ -441,6 +498,8 @@ their versions and the step each runs are listed in `tools/README.rst`.
 - `doc/eco1.rst`: ECO 1, the metal-only change of release 1.1.
 - `doc/tall.rst`: the tall derivative tile of release 1.2.
 - `doc/f900.rst`: the 900 MHz grade of the tall tile, release 1.3.
+- `doc/f900b.rst`: revision B of the grade, its baseline by class, fixes
+  and results (not signed off).
 - `doc/design_review.rst`: review findings, fixes and covering tests.
 - `doc/verification.rst`: the test plan.
 - `runs/runs.rst`: the layout and sign-off runs and their records.
