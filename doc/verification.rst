@@ -596,7 +596,31 @@ simulations, spares, hold classes, the final check, the views and their
 names, edges, feed points, the floorplan and equivalence) run on the grade
 through its own targets (``make signoff-f900``).
 
-13. Not covered
+13. Revision B of the grade
+===========================
+
+Revision B runs the grade's checks on its own layout (``make
+signoff-f900b``) and adds the checks below. Each must fail on the bad
+input named beside it.
+
+===========================  =========================================  ====================================
+Check                        Passes when                                Seen to fail on
+===========================  =========================================  ====================================
+``f900b-check-frozen``       every file of releases 1.0 to 1.3 is as    one appended line in
+                             at its commit; make files grow by a tail   ``flow/f900/eco.tcl``
+``f900b-check-reference``    each clock's reference register in the     a copy of sign-off's tables with
+                             flow and in sign-off is the same, or       every reference moved to the
+                             within 1 ps of it, at SS and FF            register farthest from the flow's
+``f900b-check-models``       row_clk within 4 ps of release 1.2's       copies with row_clk and with
+                             models, core_clk and apb_clk within 4 ps   core_clk 5 ps later
+                             of release 1.3's                           (``f900b-footprint-bad``)
+``f900b-check-hold``         at most 1,000 hold buffers                 ``F900B_HOLD_MAX=500`` on
+                                                                        signoff-09's layout (690)
+``f900b-check-final``        SLVT share at most 10.4%                   ``F900B_SLVT_MAX=1.0`` on
+                                                                        signoff-09's layout (1.1%)
+===========================  =========================================  ====================================
+
+14. Not covered
 ===============
 
 The testbench leaves the cases below to other checks or open. A fall of
