@@ -395,8 +395,9 @@ with commits `28ea688` and `6c365ec`, the grade's synthesis and placement,
 its floorplan check, its switched straps and its configuration's
 `lock,design`, and then `make f900b-ci`: the files of releases 1.0 to 1.3
 compared with their commits, revision B's placement, floorplan check,
-switched straps and configuration's `lock,design`. It took 23 minutes on a clean checkout of commit `044fe83`
-with an empty HOME (30 minutes on `f50e1ac` beside two sign-off runs).
+switched straps and configuration's `lock,design`. It took 27.5 minutes on a clean checkout of commit
+`c9a3437` with an empty HOME (23 minutes on `044fe83` before `make
+f900b-ci` was added).
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
