@@ -40,6 +40,7 @@ foreach gate {u_eri.u_obuf0.u_clock_gate.g_cell.u_icg u_eri.u_obuf1.u_clock_gate
 # Clock plan and scan order
 # ==========================================================================
 source [file join [file dirname [info script]] clock_plan.tcl]
+source [file join [file dirname [info script]] setup_repair.tcl]
 set scan_order [file join [file dirname [info script]] scan_reorder.tcl]
 if {[file exists $scan_order]} {
     source $scan_order
@@ -104,23 +105,15 @@ puts "cts_repair: $buffered output ports buffered"
 # ==========================================================================
 # The border between the domains is held against restructuring except for
 # the design repair, which must buffer the scan chain ends at the clamps.
-# Setup repair runs first without SLVT cells, and again with them only
-# where setup still misses its margin. Hold repair then pads only the ends
-# that miss the margin (flow/f900b/grt_repair.tcl).
+# Setup repair takes threshold swaps first, LVT before SLVT, and larger
+# cells only for what these leave (flow/f900b/setup_repair.tcl). Hold
+# repair then pads only the ends that miss the margin.
 estimate_parasitics -placement
 hold_boundary 0
 repair_design_helper
 hold_boundary 1
 
-set slvt [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $slvt
-repair_timing_helper -setup
-unset_dont_use $slvt
-set_dont_use $::env(DONT_USE_CELLS)
-if {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
-    puts "cts_repair: setup under its margin without SLVT cells, repaired with them"
-    repair_timing_helper -setup
-}
+repair_setup_staged repair_timing_helper
 repair_timing_helper -hold -hold_missed_only
 
 sort_new_cells

@@ -2,12 +2,15 @@
 # eco.tcl : revision B's repair on the routed tile
 # ==========================================================================
 # The grade's ECO stage (flow/f900/eco.tcl), which also repairs hold ends
-# that meet hold inside the flow's margin, with SLVT cells taken last and
-# a recovery pass that swaps cells with setup to spare to a slower
-# threshold voltage of the same footprint, keeping RECOVER_MARGIN ps of
-# setup slack at SS.
+# that meet hold inside the flow's margin, with SLVT cells taken last, and
+# two recovery passes that keep RECOVER_MARGIN ps of setup slack at SS:
+# cells with setup to spare go one size smaller, then SLVT cells with setup
+# to spare go to a slower threshold voltage of the same footprint. A second
+# round repairs the hold ends that miss the margin on the extracted wires
+# of the first.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup_repair.tcl]
 
 proc env_or {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -58,8 +61,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOORPLAN_TCL_DIR)/domains.tcl
 set block [ord::get_db_block]
 
+set extraction_corner 0
 proc extract {stem} {
-    define_process_corner -ext_model_index 0 X
+    if {!$::extraction_corner} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner 1
+    }
     if {[catch {log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
         fail "extraction of [file tail $::eco_db]: $message"
     }
@@ -212,20 +219,211 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
     repair_design_helper
     hold_boundary 1
 }
+# Setup takes threshold swaps first, LVT before SLVT, and larger cells
+# only for what these leave (setup_repair.tcl); hold repair takes no SLVT
+# cell.
+if {[sta::endpoint_violation_count max] > 0} {
+    note "repair: setup fails, repaired in stages"
+    repair_setup_staged repair_timing_helper
+}
 set slvt [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt
-if {[sta::endpoint_violation_count max] > 0} {
-    repair_timing_helper -setup
-}
 if {[sta::endpoint_violation_count min] > 0 || [dict get $before "hold ends under margin"] > 0} {
     repair_timing_helper -hold -hold_missed_only
 }
 unset_dont_use $slvt
 set_dont_use $::env(DONT_USE_CELLS)
-if {[sta::endpoint_violation_count max] > 0} {
-    note "repair: setup still fails without SLVT cells, repaired with them"
-    repair_timing_helper -setup
+
+# Size recovery
+# Setup repair sizes cells up along paths that later meet with room to
+# spare, and synthesis chose sizes before placement. A cell whose worst
+# setup slack at SS is well above the recovery margin goes to the next
+# smaller cell of its family, with the same threshold voltage and pins, in
+# batches from the largest slack down. A batch is kept only if setup at
+# SS keeps the recovery margin, hold keeps its margin (or what it had, if
+# less) and no slew, capacitance or fanout limit is broken anew; else it
+# is taken back and tried again in halves, down to single cells. Clock
+# cells, registers, port buffers, spares and cells on held nets are left
+# as they are. Smaller cells have other pin shapes, so their nets are
+# routed again below.
+proc size_family {name} {
+    if {[regexp {^([A-Z][A-Z0-9]*?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $name - family size vt]} {
+        return [list $family $vt]
+    }
+    return {}
 }
+proc barred_cell {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc signal_terms {master} {
+    set terms {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+            lappend terms [$mterm getName]
+        }
+    }
+    return [lsort $terms]
+}
+# Smaller allowed cells of each family and threshold voltage, by area
+set size_steps {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] ne "CORE"} continue
+        set name [$master getName]
+        set key [size_family $name]
+        if {$key eq "" || [barred_cell $name] || [get_lib_cells -quiet $name] eq ""} continue
+        dict lappend size_steps $key [list [expr {[$master getWidth] * [$master getHeight]}] $name]
+    }
+}
+proc smaller_cell {master} {
+    set key [size_family [$master getName]]
+    if {$key eq "" || ![dict exists $::size_steps $key]} {
+        return ""
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set best ""
+    set best_area 0
+    foreach entry [dict get $::size_steps $key] {
+        lassign $entry other name
+        if {$other < $area && $other > $best_area
+            && [signal_terms [[ord::get_db] findMaster $name]] eq [signal_terms $master]} {
+            set best $name
+            set best_area $other
+        }
+    }
+    return $best
+}
+proc limit_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+          + [sta::max_fanout_violation_count]}
+}
+proc held_cell {inst} {
+    if {[$inst isDoNotTouch]} {
+        return 1
+    }
+    if {[regexp {(^|\.)(clkbuf|clkload|skew_|input|output|u_spare)} [$inst getName]]} {
+        return 1
+    }
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc near_hold {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set pin [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && $slack < $::size_hold_guard} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set size_hold_guard [expr {$hold_margin + 10.0}]
+set size_near_hold 0
+set size_margin    [expr {$recover_margin + 15.0}]
+set size_hold      [expr {min($hold_margin, [worst_slack -min])}]
+set size_limits    [limit_violations]
+set size_area_before 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        set size_area_before [expr {$size_area_before + [$master getWidth] * [$master getHeight]}]
+    }
+}
+set size_candidates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [held_cell $inst]} continue
+    set target [smaller_cell [$inst getMaster]]
+    if {$target eq ""} continue
+    # Only cells whose every output is timed and meets the threshold
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set slack ""
+        if {[$iterm getNet] ne "NULL"} {
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        }
+        if {![string is double -strict $slack] || $slack > 1e6} {
+            set worst ""
+            break
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq "" || $worst < $size_margin} continue
+    # A smaller cell's nets are routed again, which moves hold on every
+    # path through them: cells on a net whose driver has little hold slack
+    # at FF are left alone.
+    if {[near_hold $inst]} {
+        incr size_near_hold
+        continue
+    }
+    lappend size_candidates [list $worst [$inst getName] [[$inst getMaster] getName] $target]
+}
+set size_candidates [lsort -real -decreasing -index 0 $size_candidates]
+
+proc size_batch_holds {} {
+    expr {[worst_slack -max] >= $::recover_margin && [worst_slack -min] >= $::size_hold
+          && [limit_violations] <= $::size_limits}
+}
+proc size_batch {batch} {
+    set block [ord::get_db_block]
+    foreach entry $batch {
+        lassign $entry - name - target
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $target]
+    }
+    if {[size_batch_holds]} {
+        return [llength $batch]
+    }
+    foreach entry $batch {
+        lassign $entry - name master -
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[llength $batch] == 1} {
+        incr ::size_taken_back
+        return 0
+    }
+    set half [expr {[llength $batch] / 2}]
+    return [expr {[size_batch [lrange $batch 0 [expr {$half - 1}]]] + [size_batch [lrange $batch $half end]]}]
+}
+set size_taken_back 0
+set size_swapped 0
+for {set first 0} {$first < [llength $size_candidates]} {incr first 250} {
+    incr size_swapped [size_batch [lrange $size_candidates $first [expr {$first + 249}]]]
+}
+set size_area_after 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        set size_area_after [expr {$size_area_after + [$master getWidth] * [$master getHeight]}]
+    }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+note [format "size recovery: %d of %d candidate cells one size smaller, %d taken back,\
+    %d left for hold within %.0f ps; cell area %.1f um2 less; setup at SS %.2f ps, hold %.2f ps" \
+    $size_swapped [llength $size_candidates] $size_taken_back $size_near_hold $size_hold_guard \
+    [expr {($size_area_before - $size_area_after) / double($dbu) / $dbu}] \
+    [worst_slack -max] [worst_slack -min]]
 
 # Threshold recovery
 # SLVT cells whose worst setup slack at SS is well above the margin go to
@@ -300,155 +498,201 @@ note [format "recovery: %d of %d candidate SLVT cells swapped, %d taken back; se
     $swapped [llength $candidates] $taken_back [worst_slack -max]]
 note "recovery: SLVT cells $slvt_before before, [slvt_count] after"
 
-# Placement
-# Cells that kept master, place and group are locked, so that only new,
-# resized and regrouped cells move.
-sort_new_cells
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $cells_before $name] eq [cell_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-if {[catch {detailed_placement} message]} {
-    fail "detailed_placement: $message"
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-connect_supplies
-
-# Domains
-set unclamped [unclamped_loads]
-if {[llength $unclamped] > 0} {
-    fail "[llength $unclamped] always-on loads of switched nets, first [lrange $unclamped 0 4]"
-}
-
-# Repair may put a new cell into a group itself, so every new cell is held
-# to the sorting rules of domains.tcl.
-set missorted {}
-foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]} continue
-    if {[string match "u_aon.*" [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-    set switched [expr {[driven_from_eri $inst] || [loads_all_eri $inst]}]
-    if {$switched != [in_eri_group $inst]} {
-        lappend missorted [$inst getName]
-    }
-}
-if {[llength $missorted] > 0} {
-    fail "[llength $missorted] added cells in the wrong power domain, first [lrange $missorted 0 4]"
-}
-
-# Changes
-set added   0
-set resized 0
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        incr added
-        dict set changed $name 1
-        continue
-    }
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {[dict get $cells_before $name] ne [cell_state $inst]} {
-        dict set changed $name 1
-    }
-}
-set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-if {$added + $removed + $resized + [dict size $changed] == 0} {
-    finish "repair changed no cell, [failures [timing_state]] failures left; no database written"
-}
-
-# Wires of changed nets
-# A cell that kept its pin shapes and place, as in a swap of threshold
-# voltage, keeps its wires.
-set cut 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $routed_before $name]
-                       || [dict get $routed_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-            set touched 1
-            break
+# ==========================================================================
+# Rounds
+# ==========================================================================
+# The repair above times the wires of new cells by estimate. Once the
+# first round is routed and extracted, a second round repairs the hold
+# ends that then miss the margin, on the extracted wires, and routes again.
+set slvt [get_lib_cells *_ASAP7_75t_SL]
+set round 1
+while 1 {
+    # Placement
+    # Cells that kept master, place and group are locked, so that only new,
+    # resized and regrouped cells move.
+    sort_new_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $cells_before $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {$touched} {
-        odb::dbWire_destroy $wire
-        incr cut
+    if {[catch {detailed_placement} message]} {
+        fail "detailed_placement: $message"
     }
-}
-if {[catch {log_cmd global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
-    fail "global_route: $message"
-}
-set repair_time [expr {[clock seconds] - $repair_started}]
-
-set open_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr open_nets
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-note "changes: $added cells added, $removed removed, $resized resized, [dict size $changed] placed anew"
-note "nets to route: $open_nets, with the wires of $cut cut here"
+    check_placement -verbose
+    connect_supplies
 
-# ==========================================================================
-# Routing
-# ==========================================================================
-set route_started [clock seconds]
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {[catch {log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
-    fail "detailed_route: $message"
-}
+    # Domains
+    set unclamped [unclamped_loads]
+    if {[llength $unclamped] > 0} {
+        fail "[llength $unclamped] always-on loads of switched nets, first [lrange $unclamped 0 4]"
+    }
 
-# Router faults
-set route_faults 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set route_faults [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
-}
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-set route_time [expr {[clock seconds] - $route_started}]
-note "router: $route_faults violations, $antenna_nets antenna nets, $route_time s"
-if {$route_faults > 0 || $antenna_nets > 0} {
-    write_db $eco_failed
-    fail "routing ended with $route_faults violations and $antenna_nets antenna nets\
-        ([file tail $drc_report]); [file tail $eco_failed] kept"
-}
+    # Repair may put a new cell into a group itself, so every new cell is held
+    # to the sorting rules of domains.tcl.
+    set missorted {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells_before [$inst getName]]} continue
+        if {[string match "u_aon.*" [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+        set switched [expr {[driven_from_eri $inst] || [loads_all_eri $inst]}]
+        if {$switched != [in_eri_group $inst]} {
+            lappend missorted [$inst getName]
+        }
+    }
+    if {[llength $missorted] > 0} {
+        fail "[llength $missorted] added cells in the wrong power domain, first [lrange $missorted 0 4]"
+    }
 
-if {![design_is_routed -verbose]} {
-    write_db $eco_failed
-    fail "nets left open after routing; [file tail $eco_failed] kept"
+    # Changes
+    set added   0
+    set resized 0
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr added
+            dict set changed $name 1
+            continue
+        }
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+        if {[dict get $cells_before $name] ne [cell_state $inst]} {
+            dict set changed $name 1
+        }
+    }
+    set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+    if {$added + $removed + $resized + [dict size $changed] == 0} {
+        if {$round == 1} {
+            finish "repair changed no cell, [failures [timing_state]] failures left; no database written"
+        }
+        # The second round found nothing to change: the first round's layout
+        # stands.
+        log_cmd global_route -end_incremental
+        log_cmd filler_placement $::env(FILL_CELLS)
+        connect_supplies
+        note "round $round: repair changed no cell"
+        break
+    }
+
+    # Wires of changed nets
+    # A cell that kept its pin shapes and place, as in a swap of threshold
+    # voltage, keeps its wires.
+    set cut 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $routed_before $name]
+                           || [dict get $routed_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+        if {$touched} {
+            odb::dbWire_destroy $wire
+            incr cut
+        }
+    }
+    if {[catch {log_cmd global_route -end_incremental \
+            -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
+        fail "global_route: $message"
+    }
+    set repair_time [expr {[clock seconds] - $repair_started}]
+
+    set open_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr open_nets
+        }
+    }
+    note "changes: $added cells added, $removed removed, $resized resized, [dict size $changed] placed anew"
+    note "nets to route: $open_nets, with the wires of $cut cut here"
+
+    # ==========================================================================
+    # Routing
+    # ==========================================================================
+    set route_started [clock seconds]
+    set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    set route_args {}
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    if {[catch {log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]} {
+        fail "detailed_route: $message"
+    }
+
+    # Router faults
+    set route_faults 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        set route_faults [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+    set route_time [expr {[clock seconds] - $route_started}]
+    note "router: $route_faults violations, $antenna_nets antenna nets, $route_time s"
+    if {$route_faults > 0 || $antenna_nets > 0} {
+        write_db $eco_failed
+        fail "routing ended with $route_faults violations and $antenna_nets antenna nets\
+            ([file tail $drc_report]); [file tail $eco_failed] kept"
+    }
+
+    if {![design_is_routed -verbose]} {
+        write_db $eco_failed
+        fail "nets left open after routing; [file tail $eco_failed] kept"
+    }
+
+    # ==========================================================================
+    # Fill, timing and results
+    # ==========================================================================
+    log_cmd filler_placement $::env(FILL_CELLS)
+    check_placement
+    connect_supplies
+
+    extract [expr {$round == 1 ? "eco_after" : "eco_after$round"}]
+    set after [timing_state]
+    note "round $round:"
+    note_table $before $after
+
+    set hold_left [expr {[dict get $after "hold ends failing"] + [dict get $after "hold ends under margin"]}]
+    if {$round == 2 || $hold_left == 0} break
+
+    # Second round: hold on the extracted wires
+    incr round
+    note "round $round: $hold_left hold ends under the margin after routing, repaired on extracted wires"
+    remove_fillers
+    set cells_before   {}
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before   [$inst getName] [cell_state $inst]
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    set routed_before {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set routed_before [$net getName] [net_pins $net]
+        }
+    }
+    set repair_started [clock seconds]
+    log_cmd global_route -start_incremental
+    set_dont_use $slvt
+    repair_timing_helper -hold -hold_missed_only
+    unset_dont_use $slvt
+    set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# ==========================================================================
-# Fill, timing and results
-# ==========================================================================
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-connect_supplies
-
-extract eco_after
-set after [timing_state]
-note_table $before $after
 set left [failures $after]
 if {$left > 0} {
     note "eco: $left failures left after repair"
@@ -456,6 +700,6 @@ if {$left > 0} {
 
 write_db $eco_result
 write_sdc -no_timestamp [file rootname $eco_result].sdc
-note "eco: [file tail $eco_result] written; repair $repair_time s, routing $route_time s"
+note "eco: [file tail $eco_result] written; round $round: repair $repair_time s, routing $route_time s"
 note "eco: [expr {[clock seconds] - $started}] s"
 close $report
