@@ -14,7 +14,9 @@ set block [ord::get_db_block]
 # the models read the row clock's mean insertion 5.0 ps later than release
 # 1.2's (f900b-01, run 7). The branch's LVT twin, the same shape, takes
 # about 10 ps off its seven leaves and brings the models' mean back by
-# about 5 ps.
+# about 5 ps. The root net's wires move these leaves by several ps from
+# layout to layout, so the ECO stage chooses the flavour again on the
+# routed wires (eco.tcl).
 set row_branch [$block findInst clkbuf_3_0__f_row_clk]
 if {$row_branch eq "NULL"} {
     error "cts_repair: no row clock branch clkbuf_3_0__f_row_clk"

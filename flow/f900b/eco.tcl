@@ -85,6 +85,60 @@ source $eco_sdc
 set_propagated_clock [all_clocks]
 
 # ==========================================================================
+# Row clock trim
+# ==========================================================================
+# The routed root net of release 1.2's row tree moves the row registers'
+# clocks by several ps from layout to layout (f900b-01, runs 7, 8 and 10),
+# so the west branch's flavour, set to LVT after the trees
+# (cts_repair.tcl), is chosen again here on the routed wires, which the
+# ECO stage leaves as they are on the clock nets. The flavours share every
+# shape. The aim is release 1.2's row clock: the mean of the earliest and
+# latest row register arrival, which follows the models' mean insertion
+# delay, read by clock_report.tcl on release 1.2's routed layout as
+# 146.8 ps at SS and 81.9 ps at FF. The flavour with the smallest largest
+# deviation over both corners is kept, and the constraints are read again
+# so that the port budgets' reference registers follow it.
+set row_aim {slow 146.8 fast 81.9}
+proc row_deviation {} {
+    set worst 0.0
+    set sinks [::clock_arrival::sinks row_clk]
+    dict for {corner aim} $::row_aim {
+        if {![dict exists $sinks $corner]} {
+            fail "row clock trim: no row_clk arrivals at corner $corner"
+        }
+        set times [dict values [dict get $sinks $corner]]
+        set mean [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+        set worst [expr {max($worst, abs($mean - $aim))}]
+        dict set ::row_means $corner [format %.1f $mean]
+    }
+    return $worst
+}
+set row_branch [$block findInst clkbuf_3_0__f_row_clk]
+if {$row_branch eq "NULL"} {
+    fail "row clock trim: no branch clkbuf_3_0__f_row_clk"
+}
+set row_kept [[$row_branch getMaster] getName]
+set row_best ""
+foreach flavour {R L SL} {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+        fail "row clock trim: no master BUFx12f_ASAP7_75t_$flavour"
+    }
+    $row_branch swapMaster $master
+    set row_means {}
+    set deviation [row_deviation]
+    note [format "row clock trim: %s, models' mean SS %s ps, FF %s ps, largest deviation %.1f ps" \
+        [$master getName] [dict get $row_means slow] [dict get $row_means fast] $deviation]
+    if {$row_best eq "" || $deviation < [lindex $row_best 0]} {
+        set row_best [list $deviation [$master getName]]
+    }
+}
+$row_branch swapMaster [[ord::get_db] findMaster [lindex $row_best 1]]
+note "row clock trim: [lindex $row_best 1] kept (was $row_kept)"
+source $eco_sdc
+set_propagated_clock [all_clocks]
+
+# ==========================================================================
 # Failures
 # ==========================================================================
 # Slacks in ps
