@@ -4,7 +4,8 @@
 # The grade's settings (flow/f900/config.mk) with hold fixed at its causes:
 # the macros' clock plan, scan chains ordered by clock leaf, a repair
 # margin taken from measurement that pads only the ends that miss it, and
-# SLVT cells taken last. Settings below the include are revision B's own.
+# SLVT cells taken last but before a larger cell. Settings below the
+# include are revision B's own.
 
 include $(PROJECT_DIR)/flow/f900/config.mk
 
@@ -17,9 +18,10 @@ include $(PROJECT_DIR)/flow/f900/config.mk
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/f900b/cts_repair.tcl
 export HOLD_SLACK_MARGIN   = 7
 
-# Global-route repair takes no new SLVT cells and pads only the hold ends
-# that miss the margin; what setup still misses is repaired in the ECO
-# stage, which takes SLVT cells last.
+# Global-route repair takes threshold swaps before larger cells, LVT
+# before SLVT (setup_repair.tcl), and pads only the hold ends that miss
+# the margin; the ECO stage recovers size and threshold where setup
+# allows.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/f900b/grt_repair.tcl
 
 # The ECO stage's threshold recovery keeps 25 ps of setup at SS by its own
