@@ -450,8 +450,8 @@ in the sign-off run ``runs/signoff-08.rst``.
 
 The plan of revision B (``f900b.rst``) has the five findings below. The
 plan was amended for each before the layouts. The covers ran on the
-layouts of ``runs/f900b-01.rst`` and in the sign-off run
-``runs/signoff-09.rst``.
+layouts of ``runs/f900b-01.rst`` and in the sign-off runs
+``runs/signoff-09.rst`` and ``runs/signoff-10.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -468,28 +468,28 @@ layouts of ``runs/f900b-01.rst`` and in the sign-off run
      - high
      - The row bus stages were not split (``f900b.rst``, section 5.5): release 1.2's row tree is kept and the stages stay within 2 ps of their mean. The flow reports each clock's reference register (``flow/f900b/clock_report.tcl``, ``make f900b-clocks``)
      - ``make f900b-check-reference``: the flow's reference and sign-off's at SS and FF in every mode must be the same register or within 1 ps of it; seen to fail on a copy of sign-off's tables with every reference moved to the register farthest from the flow's
-     - closed: every reference the same register or within 0.58 ps at SS and FF in every mode (signoff-09)
+     - open: core_clk 1.42 ps apart at SS in every mode, row_clk and apb_clk within 0.24 ps, core_clk at FF 0.54 ps (signoff-10; signoff-09: within 0.58 ps). The flow's and sign-off's clock arrivals differ by branch by up to 2.5 ps at FF, and the flow's pick follows its own
    * - H2
      - A repair margin of the bare extraction difference leaves hold near +1 ps at sign-off, and hold inside a block reads 4 to 6 ps worse under flat timing at the chip
      - high
      - Margin 7 ps: 0.2 ps measured on release 1.3 (flow +12.5 ps, signoff-08 +12.3 ps), rounded to 1 ps, plus 6 ps (``flow/f900b/config.mk``); every hold repair pads only the ends that miss it
      - sign-off's hold at FF in every mode, at least +6 ps
-     - closed: +6.5 ps at FF in every mode (signoff-09)
+     - open: +5.955 ps at FF in every mode at ``scan_in[2]`` (signoff-10; signoff-09: +6.5 ps); the flow read the path at +8.09 ps. Measured at sign-off's worst end of layout 11 the difference is 2.1 ps, so the margin so measured is 9 ps, the next attempt
    * - H3
      - Revision B plans the core tree and macro clocks anew; a core_clk mean 10 ps later breaks hold at FF on ``qin_*`` and ``iout_ready`` at a chip balanced to release 1.3's models, and one 10 ps earlier takes setup from ``iout_ready``
      - high
      - The macro plan moves only nets below which every sink is a planned macro gate, and no macro clock comes before the earliest one of the builder's tree; the quartet registers' twin leaves, which made every other register later, were taken out (runs 1 to 7 of f900b-01)
      - ``make f900b-check-models``: core_clk and apb_clk within 4 ps of release 1.3's models, row_clk of release 1.2's; seen to fail on copies with row_clk and core_clk 5 ps later (``make f900b-footprint-bad``)
-     - closed: core_clk +0.4 ps at SS and -0.7 ps at FF, apb_clk -1.5 and -1.6 ps against release 1.3; row_clk -3.9 and -0.4 ps against release 1.2 (signoff-09)
+     - closed: core_clk +1.6 ps at SS and +0.5 ps at FF, apb_clk +0.3 and 0.0 ps against release 1.3; row_clk -0.5 and +0.3 ps against release 1.2, with the ECO stage choosing the row tree's west branch flavour on the routed wires (signoff-10; signoff-09: -3.9 and -0.4 ps)
    * - H4
      - The first goals (74.2 mW, 9,120 um2) had no headroom against the plan's own estimates
      - medium
      - Goals of 74.5 mW and 9,150 um2; power and hold buffers broken down by class before and after (``make f900b-breakdown``)
      - sign-off's ``goals``; the breakdown in ``runs/signoff-09.rst``
-     - open: 74.70 mW and 9,191.2 um2 against 74.5 and 9,150 (signoff-09); the breakdown shows the cause (``runs/signoff-09.rst``, section 3)
+     - closed: 74.31 mW and 9,009.6 um2 (signoff-10; signoff-09: 74.70 mW and 9,191.2 um2), after setup repair by threshold before size and a size recovery on the routed database (``f900b.rst``, section 6)
    * - H5
      - Release 1.3's DEF had no digest and signoff-08's build was thought gone
      - medium
      - Release 1.3 rebuilt twice from clean checkouts of ``4e8edf9`` before the first change; both DEFs equal, and equal to signoff-08's, whose build folder was still on the machine; the digest is the fourth line of ``runs/release_defs.sha256``; the frozen-file check covers release 1.3's 218 files
      - ``make f900b-release-defs`` (four digests) and ``make f900b-check-frozen`` (seen to fail on a changed grade file)
-     - closed for the digest (f900b-01); the release run of all four digests is still to come
+     - closed: in signoff-10's clean checkout of ``8e87e8e`` all four release DEFs matched their digests

@@ -240,19 +240,45 @@ at the chip. Each repair pads only the ends that miss the margin
 (``-hold_missed_only``); by default the repair also keeps slack in hand at
 ends that already meet it. Setup keeps the grade's 20 ps margin.
 
-5.4 Threshold voltage
----------------------
+5.4 Threshold voltage and cell size
+-----------------------------------
 
-Every setup repair runs first with SLVT cells barred: after the trees
-without them and again with them only where setup still misses its
-margin, after global routing without them (``flow/f900b/grt_repair.tcl``),
-and in the ECO stage without them and again with them for what still
-fails. The ECO stage then swaps SLVT cells with setup to spare to LVT, or
-to RVT where the slack exceeds the margin by 60 ps, in batches of 250
-from the largest slack down; a batch after which setup at SS falls under
-25 ps is taken back and tried again in halves, down to single cells. The
-flavours share every shape, so only the swapped cells' nets are routed
-again.
+Setup repair takes threshold swaps before larger cells
+(``flow/f900b/setup_repair.tcl``), after the trees, after global routing
+(``flow/f900b/grt_repair.tcl``) and in the ECO stage: first swaps alone
+with SLVT cells barred, then swaps alone with SLVT cells allowed, and the
+full repair, with every move, only for what these leave. Each stage runs
+only while setup is under its 20 ps margin. On the eighth layout the
+repair after global routing, with SLVT cells barred, met 11 ends that
+were up to 6 ps under the margin (none failing) by sizing 2,273 cells up,
+745 buffers and 299 rebuilt cones of logic: 100 um2 (f900b-01, run 9).
+SLVT cells stay the last threshold, but come before a larger cell.
+
+The ECO stage then gives back slack in two passes, each keeping 25 ps of
+setup at SS by its own timing (``flow/f900b/eco.tcl``):
+
+* Size recovery. A cell whose every output has a worst setup slack at SS
+  of at least 40 ps goes to the next smaller cell of its family with the
+  same threshold voltage and pins, never to a barred cell (the
+  platform's ``*xp*`` and ``*x1p*`` cells among them). Clock cells,
+  registers, clock gates, port buffers, spares, cells under
+  ``dont_touch`` and cells on held nets stay. A smaller cell's nets are
+  routed again, which moves hold on every path through them, so a cell
+  on any net whose driver has under 17 ps of hold slack (the margin plus
+  10 ps) stays too. Candidates go in batches of 250 from the largest
+  slack down; a batch is kept only if setup keeps the 25 ps, hold keeps
+  its margin (or what it had, if less) and no slew, capacitance or
+  fanout limit is broken anew, and is otherwise taken back and tried
+  again in halves, down to single cells.
+* Threshold recovery. SLVT cells with setup to spare go to LVT, or to
+  RVT where the slack exceeds the margin by 60 ps, in batches of 250
+  from the largest slack down, with the same taking back. The flavours
+  share every shape, so these cells keep their wires.
+
+Resized cells' nets are routed again with the repair's new cells. The
+repair before routing times new wires by estimate, so once the first
+round is routed and extracted a second round repairs the hold ends that
+then miss the margin, on the extracted wires, and routes again.
 
 5.5 Port registers and the row bus
 ----------------------------------
@@ -272,37 +298,83 @@ synchronizer stays on its leaf, and the budgets' reference registers are
 compared between the flow and sign-off (section 6). The data inputs'
 port buffers are set to the smallest RVT buffer after the trees.
 
+5.6 Row clock latency
+---------------------
+
+Release 1.2's row tree is kept cell for cell, but its routed root net
+moves the row registers' clocks by several ps from layout to layout: the
+models' row clock mean read +5.0, -3.9 and -6.2 ps against release
+1.2's on runs 7, 8 and 10 of f900b-01. The west branch
+``clkbuf_3_0__f_row_clk``, whose seven leaves are the row tree's
+earliest, takes its LVT twin after the trees (``cts_repair.tcl``), and
+the ECO stage chooses its flavour again on the routed and extracted
+wires: RVT, LVT or SLVT, whichever brings the mean of the earliest and
+latest row register arrival nearest release 1.2's at both SS and FF
+(146.8 and 81.9 ps, read by ``clock_report.tcl`` on release 1.2's
+layout). The flavours share every shape, so no wire changes; the ECO
+stage's hold repair follows the chosen clock. On runs 8 and 10 this
+estimate differed from release 1.2's by the models' own difference within
+0.3 ps at SS and 0.2 ps at FF.
+
 6. Results
 ==========
 
-The layouts are recorded in ``runs/f900b-01.rst`` and the first sign-off
-run in ``runs/signoff-09.rst``. The following table gives the targets of
-section 4 as signoff-09 read them.
+The layouts are recorded in ``runs/f900b-01.rst``, the first sign-off run
+in ``runs/signoff-09.rst`` and the run from a clean checkout, with
+releases 1.0 to 1.3 rebuilt, in ``runs/signoff-10.rst``. The following
+table gives the targets of section 4 as those two runs read them.
 
-================================  ================  ==========================
-Figure                            Target            Revision B (signoff-09)
-================================  ================  ==========================
-Setup at SS, every mode           no violation      +25.3 ps, shift +5.06 ns
-Hold at FF, every mode            at least +6 ps    +6.5 ps
-Power, (dd|dd) window             at most 74.5 mW   74.70 mW, missed
-Cell area                         at most 9,150     9,191.2 um2, missed
-Hold buffers                      at most 1,000     690
-SLVT share                        at most 10.4%     1.1%
-Global-route overflow             at most 84        49 edges
-Drop per rail                     at most 2.4%      1.69/2.18/2.19%
-row_clk vs release 1.2            within 4 ps       -3.9 ps SS, -0.4 ps FF
-core_clk, apb_clk vs release 1.3  within 4 ps       +0.4/-0.7 ps, -1.5/-1.6 ps
-Reference registers               within 1 ps       within 0.58 ps
-================================  ================  ==========================
+================================  ================  ==================  ==========================
+Figure                            Target            signoff-09          signoff-10
+                                                    (layout 8)          (layout 11, ``8e87e8e``)
+================================  ================  ==================  ==========================
+Setup at SS, every mode           no violation      +25.3 ps            +25.7 ps, shift +5.02 ns
+Hold at FF, every mode            at least +6 ps    +6.5 ps             +5.955 ps, missed
+Power, (dd|dd) window             at most 74.5 mW   74.70 mW, missed    74.31 mW
+Cell area                         at most 9,150     9,191.2 um2, missed 9,009.6 um2
+Hold buffers                      at most 1,000     690                 724
+SLVT share                        at most 10.4%     1.1%                3.5%
+Global-route overflow             at most 84        49 edges            67 edges
+Drop per rail                     at most 2.4%      1.69/2.18/2.19%     1.41/2.18/2.19%
+row_clk vs release 1.2            within 4 ps       -3.9/-0.4 ps        -0.5/+0.3 ps
+core_clk, apb_clk vs release 1.3  within 4 ps       +0.4/-0.7,          +1.6/+0.5,
+                                                    -1.5/-1.6 ps        +0.3/0.0 ps
+Reference registers               within 1 ps       within 0.58 ps      core_clk 1.42 ps at SS,
+                                                                        missed
+================================  ================  ==================  ==========================
 
-Revision B is not signed off: the two goals fail. Removing 1,810 hold
-buffers saved 150 um2 and 0.31 mW, but setup repaired without SLVT cells
-took larger LVT and RVT cells, 108 um2 and 0.31 mW more in the other
-logic, and the ECO stage's recovery swaps threshold only. The next
-attempts are, in order: setup repair that may take SLVT cells where the
-alternative is a larger cell, with the recovery swapping them back where
-setup allows; a recovery that also takes cells with setup to spare to a
-smaller size on the routed database; and fewer quartet and row bus port
-buffers, which are 678 of the 690 and switch every cycle. The row clock's
-models sit 3.9 ps from the limit at SS, after the west branch's trim,
-because the routed root net varies by about 4 ps from layout to layout.
+Both goals are met in signoff-10, which passed sign-off. The attempts at
+the goals, each at a cause read in signoff-09's breakdown (f900b-01):
+
+1. Setup repair by threshold before size (section 5.4), after the trees,
+   after global routing and in the ECO stage. The repair after global
+   routing had sized 2,273 cells up for 11 ends a few ps under the margin;
+   it now meets them with swaps. Cell area before the ECO stage's size
+   recovery about 9,064 um2 on layout 9, against 9,191 um2 on layout 8.
+2. Size recovery on the routed database (section 5.4): 55 to 56 um2 on
+   layouts 9 to 11 (83 um2 on a trial on layout 8's database). With 1 and
+   2, power read 74.31 mW on layouts 9 and 11 (74.70 mW on layout 8);
+   other logic fell from 8.36 to 7.83 mW over the bench.
+
+The third planned attempt, fewer port hold buffers, was not needed for
+the goals and was not made.
+
+Two own targets are missed in signoff-10, so release 1.4 is not declared
+on it:
+
+* Hold at FF, +5.955 ps against +6 ps, at ``scan_in[2]`` into the first
+  register of scan chain 2. The flow read the path at +8.09 ps: sign-off
+  clocks the capturing register 2.5 ps later at FF and counts the budget
+  from a reference 1.0 ps later. The margin's share for the difference
+  between the flow and sign-off (section 5.3) was measured on release
+  1.3's worst ends (0.2 ps); on layout 11 the difference at sign-off's
+  worst end is 2.1 ps. Measured so, the margin is 3 + 6 = 9 ps, which is
+  the next attempt (attempts so far: the 7 ps margin with padding of
+  missed ends only, layouts 6 to 8, +6.5 ps in signoff-09; the second
+  repair round on extracted wires, layouts 10 and 11).
+* The core_clk budget reference: the flow's register, the one nearest the
+  mean at both corners by the flow's arrivals, is 1.42 ps at SS from
+  sign-off's; 0.58 ps on layout 8. The flow's and sign-off's clock
+  arrivals differ by branch (2.5 ps on the branch above), so the pick
+  depends on that difference as well as on the tree; its cause at the
+  clock wires' extraction is not yet read.

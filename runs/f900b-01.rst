@@ -177,6 +177,98 @@ release 1.3: R bank 3's pin edge 24, the band 14, R banks 0 and 2 11).
 This layout went to sign-off (signoff-09); its final DEF's digest is in
 the sign-off record.
 
+Run 9: threshold swaps before larger cells, size recovery
+----------------------------------------------------------
+
+signoff-09 failed on the two goals alone. Against release 1.3, the other
+cells had grown by 108 um2 while 150 um2 of hold buffers went. The stage
+databases (``make f900b-breakdown``) show where: after global routing the
+layout grew by 114 um2, of which 100 um2 were not hold buffers (631 more
+``rebuffer`` cells, 437 more ``remap`` cells); in release 1.3 the same
+stage grew by 29 um2 besides hold buffers. The route stage's log of run 8
+gives the cause: 11 ends were up to 6 ps under the 20 ps setup margin and
+none failed, and the repair, with SLVT cells barred, sized 2,273 cells
+up, added 745 buffers and rebuilt 299 cones of logic. Release 1.3's
+repair had met the same ends with threshold swaps, which cost no area.
+
+Two fixes went into run 9 (``flow/f900b/setup_repair.tcl``, ``eco.tcl``;
+``doc/f900b.rst``, section 5.4):
+
+* Setup repair in stages after the trees, after global routing and in the
+  ECO stage: threshold swaps alone without SLVT cells, swaps alone with
+  them, then the full repair only for what is left. After the trees the
+  first two stages left 183 ends under the margin (the ``iout_ready``
+  paths into the output buffers miss by 111 ps there) and the full repair
+  ran; after global routing the margin was met after the second stage
+  (+33.1 ps) with 479 LVT and 5,008 SLVT swaps and no larger cell.
+* Size recovery in the ECO stage: cells with 40 ps of setup to spare one
+  size smaller, in batches that keep 25 ps at SS. 3,339 of 3,495
+  candidates, 156 taken back, 56.2 um2 less; the threshold recovery then
+  took SLVT cells from 5,825 to 2,209.
+
+Cell area 9,007.7 um2 on the final database (``tests/f900b/dump_masters.tcl``;
+run 8: 9,191.2), SLVT 2,209 of 63,045 cells (3.5%). Sign-off's power
+check alone on this layout (``signoff run ... --only power,goals``, not
+a record run) read ``power_mw`` 74.312 mW (run 8, signoff-09: 74.695).
+But the ECO stage's rerouting of the 12,829 nets of resized cells left
+hold at FF at +5.2 ps with 9 ends under the 7 ps margin, and setup at SS
+at +14.8 ps against the +25.0 ps its own timing read before routing.
+
+Trials of the ECO stage on copies of routed databases
+-----------------------------------------------------
+
+The ECO stage alone (``flow/f900b/eco.tcl`` on a copy of the flow folder,
+six or eight threads), on layout 8's routed database: size recovery
+82.9 um2 less, setup +21.3 ps and hold +6.4 ps after routing, 3 ends
+under the hold margin. On layout 9's, with a cell left as it is where a
+net through it has a driver with under 17 ps of hold slack (137 cells):
+54.8 um2 less, hold +6.7 ps with 1 end under the margin; with a second
+round that repairs hold on the extracted wires and routes again: hold
++7.2 ps, no end under the margin, setup +13.7 ps.
+
+Run 10: hold guard and second round
+-----------------------------------
+
+Run 9 with the hold guard and the second round (commit ``9d86a63``),
+10 min 23 s. The same trees and global-route repair as run 9; the ECO
+stage took 3,248 cells one size smaller (54.8 um2), SLVT cells from
+5,825 to 2,210, and its second round resized one cell. Setup at SS
++13.7 ps, hold at FF +7.2 ps. Hold buffers 718 (port 706: quartet 399,
+row bus 302, scan inputs 5; macro 11; register to register 1), cell area
+9,009.0 um2, SLVT 2,210 of 63,045 (3.5%). core_clk and apb_clk models
+within 1.3 and 0.1 ps of release 1.3's. The row clock's models read
+6.2 ps earlier than release 1.2's at SS and 2.0 ps at FF, over the limit
+of 4: the row tree's cells are those of run 8, but the routed root net
+put the output stage's leaves 4.6 ps earlier than in run 8, with the
+west branch's LVT twin still making its leaves the earliest.
+
+The row clock is therefore trimmed on the routed wires. The flow's
+estimate of the models' mean, the mean of the earliest and latest row
+register arrival (``flow/f900b/clock_report.tcl``), follows the models:
+on runs 8 and 10 it differs from release 1.2's layout, read the same
+way (146.8 ps at SS, 81.9 ps at FF), by -4.2 and -6.2 ps at SS where the
+models differ by -3.9 and -6.2 ps. The ECO stage times the west branch
+as RVT, LVT and SLVT and keeps the flavour nearest release 1.2's. On a
+copy of layout 10's routed database it read RVT 146.1/82.1 ps, LVT
+140.6/80.0, SLVT 137.5/79.0 and kept RVT; the hold repair padded five
+more ends, and the stage ended at setup +17.3 ps and hold +7.25 ps.
+
+Run 11: the release run's layout
+--------------------------------
+
+Layout 10 with the row clock trim (commit ``8e87e8e``), built in
+signoff-10's clean checkout (10 min 51 s) and again in the working build
+(11 min 31 s), with the same final DEF digest. The ECO stage kept the
+west branch as RVT (146.1/82.1 ps against 146.8/81.9), took 3,238 cells
+one size smaller (54.7 um2), SLVT cells from 5,825 to 2,210, and its
+second round put in one buffer. Setup at SS +17.3 ps and hold at FF
++7.25 ps by the flow. Hold buffers 724 (port 712: quartet 400, row bus
+307, scan inputs 5; macro 11; register to register 1), cell area
+9,009.6 um2, 67 overflowed gcell edges at the first global route. In
+signoff-10 the models read row_clk -0.5 and +0.3 ps against release
+1.2's, core_clk +1.6 and +0.5 ps and apb_clk +0.3 and 0.0 ps against
+release 1.3's; sign-off read setup +25.7 ps and hold +5.955 ps.
+
 3. Summary
 ==========
 
@@ -195,9 +287,17 @@ Run    Hold     Port   Macro  Scan   Setup   Hold FF   SLVT cells  Models (ps)
 6      733      648    85     0      +19.4   +6.9      828         4.7/5.8/0.8
 7      658      644    13     0      +21.0   +7.1      911         5.0/0.6/1.7
 8      690      678    12     0      +19.2   +7.4      682         3.9/0.7/1.6
+9      not read                      +14.8   +5.2      2,209       not read
+10     718      706    11     0      +13.7   +7.2      2,210       6.2/1.3/0.1
+11     724      712    11     0      +17.3   +7.25     2,210       0.5/1.6/0.3
 =====  =======  =====  =====  =====  ======  ========  ==========  ===============
 
 Models are the largest change of the mean insertion delay over the six
 models, in ps either way, against release 1.2's models for row_clk and
 release 1.3's for core_clk and apb_clk (limit 4 ps each). Not read: figures not taken before the next run replaced the
 build.
+
+Cell area on the final database, in um2 (``tests/f900b/dump_masters.tcl``,
+standard cells without fill, decap and taps, as sign-off counts it): run
+8 9,191.2 (signoff-09), run 9 9,007.7, run 10 9,009.0, run 11 9,009.6
+(signoff-10); release 1.3 9,233.95 (signoff-08).
