@@ -620,6 +620,11 @@ Check                        Passes when                                Seen to 
                                                                         signoff-09's layout (1.1%)
 ===========================  =========================================  ====================================
 
+Listed miss: on signoff-10's layout ``f900b-check-reference`` fails, on
+the flow's core_clk reference 1.42 ps at SS from sign-off's
+(``runs/signoff-10.rst``, section 4). It stays in ``make signoff-f900b``
+as a failing check until the layout meets it.
+
 14. Not covered
 ===============
 
