@@ -324,24 +324,24 @@ in ``runs/signoff-09.rst`` and the run from a clean checkout, with
 releases 1.0 to 1.3 rebuilt, in ``runs/signoff-10.rst``. The following
 table gives the targets of section 4 as those two runs read them.
 
-================================  ================  ==================  ==========================
-Figure                            Target            signoff-09          signoff-10
-                                                    (layout 8)          (layout 11, ``8e87e8e``)
-================================  ================  ==================  ==========================
-Setup at SS, every mode           no violation      +25.3 ps            +25.7 ps, shift +5.02 ns
-Hold at FF, every mode            at least +6 ps    +6.5 ps             +5.955 ps, missed
-Power, (dd|dd) window             at most 74.5 mW   74.70 mW, missed    74.31 mW
-Cell area                         at most 9,150     9,191.2 um2, missed 9,009.6 um2
-Hold buffers                      at most 1,000     690                 724
-SLVT share                        at most 10.4%     1.1%                3.5%
-Global-route overflow             at most 84        49 edges            67 edges
-Drop per rail                     at most 2.4%      1.69/2.18/2.19%     1.41/2.18/2.19%
-row_clk vs release 1.2            within 4 ps       -3.9/-0.4 ps        -0.5/+0.3 ps
-core_clk, apb_clk vs release 1.3  within 4 ps       +0.4/-0.7,          +1.6/+0.5,
-                                                    -1.5/-1.6 ps        +0.3/0.0 ps
-Reference registers               within 1 ps       within 0.58 ps      core_clk 1.42 ps at SS,
+================================  ===============  ===================  ========================
+Figure                            Target           signoff-09           signoff-10
+                                                   (layout 8)           (layout 11, ``8e87e8e``)
+================================  ===============  ===================  ========================
+Setup at SS, every mode           no violation     +25.3 ps             +25.7 ps, shift +5.02 ns
+Hold at FF, every mode            at least +6 ps   +6.5 ps              +5.955 ps, missed
+Power, (dd|dd) window             at most 74.5 mW  74.70 mW, missed     74.31 mW
+Cell area                         at most 9,150    9,191.2 um2, missed  9,009.6 um2
+Hold buffers                      at most 1,000    690                  724
+SLVT share                        at most 10.4%    1.1%                 3.5%
+Global-route overflow             at most 84       49 edges             67 edges
+Drop per rail                     at most 2.4%     1.69/2.18/2.19%      1.41/2.18/2.19%
+row_clk vs release 1.2            within 4 ps      -3.9/-0.4 ps         -0.5/+0.3 ps
+core_clk, apb_clk vs release 1.3  within 4 ps      +0.4/-0.7,           +1.6/+0.5,
+                                                   -1.5/-1.6 ps         +0.3/0.0 ps
+Reference registers               within 1 ps      within 0.58 ps       core_clk 1.42 ps at SS,
                                                                         missed
-================================  ================  ==================  ==========================
+================================  ===============  ===================  ========================
 
 Both goals are met in signoff-10, which passed sign-off. The attempts at
 the goals, each at a cause read in signoff-09's breakdown (f900b-01):

@@ -287,14 +287,14 @@ Run    Hold     Port   Macro  Scan   Setup   Hold FF   SLVT cells  Models (ps)
 6      733      648    85     0      +19.4   +6.9      828         4.7/5.8/0.8
 7      658      644    13     0      +21.0   +7.1      911         5.0/0.6/1.7
 8      690      678    12     0      +19.2   +7.4      682         3.9/0.7/1.6
-9      not read                      +14.8   +5.2      2,209       not read
+9      -        -      -      -      +14.8   +5.2      2,209       -
 10     718      706    11     0      +13.7   +7.2      2,210       6.2/1.3/0.1
 11     724      712    11     0      +17.3   +7.25     2,210       0.5/1.6/0.3
 =====  =======  =====  =====  =====  ======  ========  ==========  ===============
 
 Models are the largest change of the mean insertion delay over the six
 models, in ps either way, against release 1.2's models for row_clk and
-release 1.3's for core_clk and apb_clk (limit 4 ps each). Not read: figures not taken before the next run replaced the
+release 1.3's for core_clk and apb_clk (limit 4 ps each). Not read, or '-': figures not taken before the next run replaced the
 build.
 
 Cell area on the final database, in um2 (``tests/f900b/dump_masters.tcl``,

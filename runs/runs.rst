@@ -60,22 +60,24 @@ f900-01/7    final, ECO, GDS   +32.9            0         +12.3      84 edges   
 
 Whole sign-off runs have records of their own:
 
-===========  =========  ==================================================
-Run          Layout     Verdict
-===========  =========  ==================================================
-signoff-01   route-06   SIGNOFF FAIL: 26 passed; gatesim, ir, record failed
-signoff-02   route-08   SIGNOFF PASS: 28 passed, 6 not applicable
-signoff-03   route-13   SIGNOFF FAIL: 27 passed; drc failed (M4.W.5)
-signoff-04   route-15   SIGNOFF FAIL: 26 passed; ir failed; drc open
-signoff-05   route-17   SIGNOFF OPEN: 27 passed; drc open (pending)
-signoff-06   route-17   release 1.0 SIGNOFF OPEN: 27 passed; drc open;
-             eco1-01    ECO 1 SIGNOFF OPEN: 29 passed; drc open
-signoff-07   tall-01/4  tall tile SIGNOFF PASS: 28 passed
-             tall-01/4  tall tile --release SIGNOFF PASS: 29 passed
-signoff-08   f900-01/7  900 MHz grade SIGNOFF PASS: 28 passed
-             f900-01/7  900 MHz grade --release SIGNOFF PASS: 29 passed
-signoff-09   f900b-01/8 revision B SIGNOFF FAIL: 27 passed; goals failed
-===========  =========  ==================================================
+===========  ============  ==================================================
+Run          Layout        Verdict
+===========  ============  ==================================================
+signoff-01   route-06      SIGNOFF FAIL: 26 passed; gatesim, ir, record failed
+signoff-02   route-08      SIGNOFF PASS: 28 passed, 6 not applicable
+signoff-03   route-13      SIGNOFF FAIL: 27 passed; drc failed (M4.W.5)
+signoff-04   route-15      SIGNOFF FAIL: 26 passed; ir failed; drc open
+signoff-05   route-17      SIGNOFF OPEN: 27 passed; drc open (pending)
+signoff-06   route-17      release 1.0 SIGNOFF OPEN: 27 passed; drc open;
+             eco1-01       ECO 1 SIGNOFF OPEN: 29 passed; drc open
+signoff-07   tall-01/4     tall tile SIGNOFF PASS: 28 passed
+             tall-01/4     tall tile --release SIGNOFF PASS: 29 passed
+signoff-08   f900-01/7     900 MHz grade SIGNOFF PASS: 28 passed
+             f900-01/7     900 MHz grade --release SIGNOFF PASS: 29 passed
+signoff-09   f900b-01/8    revision B SIGNOFF FAIL: 27 passed; goals failed
+signoff-10   f900b-01/11   revision B SIGNOFF PASS: 28 passed
+             f900b-01/11   revision B --release SIGNOFF PASS: 29 passed
+===========  ============  ==================================================
 
 ECO 1 is recorded in ``eco1-01.rst``: the stage on the release 1.0 final
 database, its checks before sign-off and the new bench run on release 1.0.
@@ -85,5 +87,5 @@ signoff-07.
 The 900 MHz grade's layouts are recorded in ``f900-01.rst``; the slacks of
 f900-01/7 are sign-off's (signoff-08), the others the flow's.
 Revision B's layouts are recorded in ``f900b-01.rst``, with release 1.3
-rebuilt before them; the slacks of f900b-01/8 in signoff-09 are
-sign-off's, the others the flow's.
+rebuilt before them; the slacks of f900b-01/8 in signoff-09 and of
+f900b-01/11 in signoff-10 are sign-off's, the others the flow's.

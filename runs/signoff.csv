@@ -75,17 +75,17 @@ eri_engine_tall_f900b,bench_lanes,1
 eri_engine_tall_f900b,bench_peak_end_ns,102099
 eri_engine_tall_f900b,bench_peak_start_ns,22873
 eri_engine_tall_f900b,bench_pppp_cycles,652
-eri_engine_tall_f900b,cell_area_um2,9191.22
+eri_engine_tall_f900b,cell_area_um2,9009.61
 eri_engine_tall_f900b,core_area_um2,34432.1
 eri_engine_tall_f900b,die_area_um2,34432.1
 eri_engine_tall_f900b,excepted_endpoints,1282
 eri_engine_tall_f900b,exceptions,15
-eri_engine_tall_f900b,hold_slack_ns,0.006518
+eri_engine_tall_f900b,hold_slack_ns,0.005955
 eri_engine_tall_f900b,max_delays_ns,12.111
 eri_engine_tall_f900b,period_ns,1.111
-eri_engine_tall_f900b,power_mw,74.6953
+eri_engine_tall_f900b,power_mw,74.3143
 eri_engine_tall_f900b,pppp_cycles_at_two_lanes,326
-eri_engine_tall_f900b,setup_slack_ns,0.025299
+eri_engine_tall_f900b,setup_slack_ns,0.025678
 eri_engine_tall_f900b,synth_cells,55637
 eri_engine_tall_f900b,timed_endpoints,67515
-eri_engine_tall_f900b,wire_length_um,575985
+eri_engine_tall_f900b,wire_length_um,573234

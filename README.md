@@ -31,55 +31,65 @@ picture and congestion map are `doc/images/f900_placement.png` and
 ## Status
 
 **Revision B of the 900 MHz grade**, `eri_engine_tall_f900b`
-(`doc/f900b.rst`), is in progress and is **not signed off**; no release
-1.4 is declared. It is release 1.3's netlist laid out again with its hold
-fixed at the causes: the scan chains ordered by clock leaf after the
-trees, the macro clocks planned before the register mean on the macro
-branches of the tree, a 7 ps hold margin (the flow-to-sign-off difference
-plus 6 ps for flat timing at the chip) that pads only the ends that miss
-it, SLVT cells taken last with a threshold recovery on the routed
-database, and release 1.2's row tree with its west branch trimmed to
-hold the row clock's latency. In signoff-09 (`runs/signoff-09.rst`,
-working build at commit `65383f7`, layout f900b-01 run 8), `make
-signoff-f900b SIGNOFF_RECORD=--record` gave SIGNOFF FAIL: 27 passed, and
-the two goals of the revision failed, `power_mw` 74.70 mW (at most 74.5)
-and `cell_area_um2` 9,191.2 um2 (at most 9,150); every own check passed.
-The cause is read in the breakdown by class: 1,810 fewer hold buffers
-saved 150 um2 and 0.31 mW, and setup repaired without SLVT cells took
-108 um2 and 0.31 mW of larger cells. The release run (releases 1.0 to 1.3
-rebuilt from a clean checkout against the four digests, then sign-off
-with `--record` and `--release`) was not run.
+(`doc/f900b.rst`), **passes sign-off but is not yet released**: no
+release 1.4 is declared, because two of its own targets are missed. It
+is release 1.3's netlist laid out again with its hold fixed at the
+causes: the scan chains ordered by clock leaf after the trees, the macro
+clocks planned before the register mean on the macro branches of the
+tree, a 7 ps hold margin that pads only the ends that miss it, setup
+repair by threshold swaps before larger cells with SLVT cells last, a
+size and threshold recovery on the routed database, and release 1.2's
+row tree with the flavour of its west branch chosen on the routed wires
+to hold the row clock's latency.
 
-| Figure | Release 1.3 (signoff-08) | Revision B (signoff-09) | Target |
+signoff-10 (`runs/signoff-10.rst`) ran from a clean checkout of commit
+`8e87e8e` with an empty build folder: releases 1.0 to 1.3 were rebuilt
+and their DEFs matched the four digests of `runs/release_defs.sha256`,
+then `make signoff-f900b SIGNOFF_RECORD=--record` gave SIGNOFF PASS
+(28 passed, both goals met: `power_mw` 74.31 mW, `cell_area_um2`
+9,009.6 um2), and `--release` on that build gave SIGNOFF PASS (29 passed, `record` 20 of 20). Every
+own check passed but `f900b-check-reference`. Open, with their causes in
+`doc/f900b.rst`, section 6:
+
+- hold at FF is +5.955 ps against revision B's own target of +6 ps, at
+  `scan_in[2]` into the first register of scan chain 2: sign-off's clock
+  arrivals there differ from the flow's by 2.1 ps, where the 7 ps margin
+  allowed 1 ps; the next attempt is a 9 ps margin measured on revision B's
+  own layout;
+- `f900b-check-reference` fails: the flow's core_clk budget reference is
+  1.42 ps at SS from sign-off's (target 1 ps; 0.58 ps in signoff-09).
+
+| Figure | Release 1.3 (signoff-08) | Revision B (signoff-10) | Target |
 |---|---|---|---|
-| Setup, SS, func_on and func_off; shift | +32.9 ps; +5.05 ns | +25.3 ps; +5.06 ns | no violation |
-| Hold, FF, every mode | +12.3 ps | +6.5 ps | at least +6 ps |
-| Power at the (dd\|dd) window | 74.77 mW | 74.70 mW | at most 74.5 mW (goal, missed) |
-| Cell area | 9,233.95 um2 | 9,191.2 um2 | at most 9,150 um2 (goal, missed) |
-| Hold buffers | 2,500 (port 1,118, scan 783, macro 580, functional 19) | 690 (port 678, macro 12) | at most 1,000 |
-| SLVT share | 10.4% | 1.1% (682 of 64,066 cells) | at most 10.4% |
-| Global route overflow, first route | 84 gcell edges | 49 | at most 84 |
-| Static IR drop, AON/ERI/VSS; strip | 1.49/2.19/2.20%; 0.48, 1.02% | 1.69/2.18/2.19%; 0.60, 1.02% | at most 2.4% |
-| row_clk models against release 1.2 | +2.4 ps SS, +2.2 ps FF | -3.9 ps SS, -0.4 ps FF | within 4 ps |
-| core_clk, apb_clk models against release 1.3 | | +0.4/-0.7 ps, -1.5/-1.6 ps | within 4 ps |
-| Budget reference registers, flow against sign-off | | same or within 0.58 ps | within 1 ps |
+| Setup, SS, func_on and func_off; shift | +32.9 ps; +5.05 ns | +25.7 ps; +5.02 ns | no violation |
+| Hold, FF, every mode | +12.3 ps | +5.955 ps | at least +6 ps (missed) |
+| Power at the (dd\|dd) window | 74.77 mW | 74.31 mW | at most 74.5 mW (goal) |
+| Cell area | 9,233.95 um2 | 9,009.6 um2 | at most 9,150 um2 (goal) |
+| Hold buffers | 2,500 (port 1,118, scan 783, macro 580, functional 19) | 724 (port 712, macro 11, functional 1) | at most 1,000 |
+| SLVT share | 10.4% | 3.5% (2,210 of 63,051 cells) | at most 10.4% |
+| Global route overflow, first route | 84 gcell edges | 67 | at most 84 |
+| Static IR drop, AON/ERI/VSS; strip | 1.49/2.19/2.20%; 0.48, 1.02% | 1.41/2.18/2.19%; 0.56, 1.02% | at most 2.4% |
+| row_clk models against release 1.2 | +2.4 ps SS, +2.2 ps FF | -0.5 ps SS, +0.3 ps FF | within 4 ps |
+| core_clk, apb_clk models against release 1.3 | | +1.6/+0.5 ps, +0.3/0.0 ps | within 4 ps |
+| Budget reference registers, flow against sign-off | | core_clk 1.42 ps at SS; others within 0.54 ps | within 1 ps (missed) |
 | Abstract | equal to release 1.2's | equal to release 1.2's | equal but the name |
+
+What each fix saved, against release 1.3 (signoff-08, signoff-10): the
+scan order 783 hold buffers, the macro clock plan 569, the hold margin
+that pads only missed ends most of the port buffers' 406; setup repair by
+threshold and the size recovery took the other logic from 8.05 to
+7.83 mW over the bench and the cell area 224 um2 below release 1.3's.
+signoff-09 (`runs/signoff-09.rst`, layout 8) had failed on both goals
+(74.70 mW, 9,191.2 um2).
 
 | Placement | Routed | Congestion at global route |
 |---|---|---|
 | ![placement](doc/images/f900b_placement.png) | ![routed](doc/images/f900b_routed.png) | ![congestion](doc/images/f900b_congestion.png) |
 
-The pictures are of layout f900b-01 run 8 (`make f900b-picture`,
-`f900b-picture-routed`, `f900b-congestion` on the working build). Release
-1.3 was rebuilt twice from clean checkouts of `4e8edf9` before the first
-change, with one DEF digest, equal to signoff-08's; it is the fourth line
-of `runs/release_defs.sha256` (`make f900b-release-defs`), and `make
-f900b-check-frozen` holds every file of releases 1.0 to 1.3. Open for
-revision B: both goals (the next attempts are in `doc/f900b.rst`, section
-6), the port hold buffers (678, the quartet stream and the row bus, whose
-cause is the derate on the clock paths with no common path credit from a
-budget's reference register), the row clock's latency 3.9 ps from its
-limit, and the release run.
+The pictures are of layout f900b-01 run 11, signoff-10's layout (`make
+f900b-picture`, `f900b-picture-routed`, `f900b-congestion` on the working
+build, whose final DEF equals signoff-10's). `make f900b-check-frozen`
+holds every file of releases 1.0 to 1.3.
 
 **Release 1.3** is declared at commit `4e8edf9`; later commits change
 documents and records only. It adds the 900 MHz
@@ -395,9 +405,9 @@ with commits `28ea688` and `6c365ec`, the grade's synthesis and placement,
 its floorplan check, its switched straps and its configuration's
 `lock,design`, and then `make f900b-ci`: the files of releases 1.0 to 1.3
 compared with their commits, revision B's placement, floorplan check,
-switched straps and configuration's `lock,design`. It took 27.5 minutes on a clean checkout of commit
-`c9a3437` with an empty HOME (23 minutes on `044fe83` before `make
-f900b-ci` was added).
+switched straps and configuration's `lock,design`. It took 24 minutes on a clean checkout of commit
+`8e87e8e` with an empty HOME, beside a sign-off run (27.5 minutes on
+`c9a3437`).
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
