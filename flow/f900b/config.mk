@@ -12,11 +12,13 @@ include $(PROJECT_DIR)/flow/f900/config.mk
 # ==========================================================================
 # Clock trees and repair
 # ==========================================================================
-# Hold margin: the flow's hold at FF read 0.2 ps better than sign-off's on
-# release 1.3's layout (ECO report +12.5 ps, signoff-08 +12.3 ps), rounded
-# up to 1 ps, plus 6 ps kept for flat timing at the chip.
+# Hold margin: the difference between the flow's hold at FF and sign-off's
+# on the same path, measured on revision B's layout 11 at sign-off's worst
+# end (scan_in[2], flow +8.09 ps, signoff-10 +5.955 ps: 2.1 ps), rounded
+# up to 3 ps, plus 6 ps kept for flat timing at the chip. Release 1.3's
+# worst ends, 0.2 ps apart, had given 7 ps (f900b-01, runs 1 to 11).
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/f900b/cts_repair.tcl
-export HOLD_SLACK_MARGIN   = 7
+export HOLD_SLACK_MARGIN   = 9
 
 # Global-route repair takes threshold swaps before larger cells, LVT
 # before SLVT (setup_repair.tcl), and pads only the hold ends that miss
