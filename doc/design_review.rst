@@ -474,7 +474,7 @@ layouts of ``runs/f900b-01.rst`` and in the sign-off runs
      - high
      - Margin 7 ps: 0.2 ps measured on release 1.3 (flow +12.5 ps, signoff-08 +12.3 ps), rounded to 1 ps, plus 6 ps (``flow/f900b/config.mk``); every hold repair pads only the ends that miss it
      - sign-off's hold at FF in every mode, at least +6 ps
-     - open: +5.955 ps at FF in every mode at ``scan_in[2]`` (signoff-10; signoff-09: +6.5 ps); the flow read the path at +8.09 ps. Measured at sign-off's worst end of layout 11 the difference is 2.1 ps, so the margin so measured is 9 ps, the next attempt
+     - open: +5.955 ps at FF in every mode at ``scan_in[2]`` (signoff-10; signoff-09: +6.5 ps); the flow read the path at +8.09 ps. Measured at sign-off's worst end of layout 11 the difference is 2.1 ps, so the margin so measured is 9 ps (``flow/f900b/config.mk``); on layout 12 with it, sign-off's slack check alone read +7.5 ps at FF; its full sign-off and the release run are still to come
    * - H3
      - Revision B plans the core tree and macro clocks anew; a core_clk mean 10 ps later breaks hold at FF on ``qin_*`` and ``iout_ready`` at a chip balanced to release 1.3's models, and one 10 ps earlier takes setup from ``iout_ready``
      - high

@@ -232,11 +232,16 @@ hold.
 5.3 Repair margin
 -----------------
 
-The hold margin of the flow's repairs is 7 ps: the difference between the
-flow's extraction and sign-off's on the same layout, 0.2 ps on release
-1.3's (ECO report +12.5 ps at FF, signoff-08 +12.3 ps), rounded up to
-1 ps, plus the 6 ps that hold inside a tile reads worse under flat timing
-at the chip. Each repair pads only the ends that miss the margin
+The hold margin of the flow's repairs is 9 ps: the difference between
+the flow's hold at FF and sign-off's on the same path, measured on
+revision B's layout 11 at sign-off's worst end (``scan_in[2]``, flow
++8.09 ps, signoff-10 +5.955 ps: 2.1 ps), rounded up to 3 ps, plus the
+6 ps that hold inside a tile reads worse under flat timing at the chip.
+Layouts 1 to 11 used 7 ps, from the difference between the worst ends of
+release 1.3 (ECO report +12.5 ps at FF, signoff-08 +12.3 ps, 0.2 ps,
+rounded up to 1 ps); that left signoff-10 at +5.955 ps, since sign-off
+clocks some registers up to 2.5 ps later at FF than the flow's extraction
+does. Each repair pads only the ends that miss the margin
 (``-hold_missed_only``); by default the repair also keeps slack in hand at
 ends that already meet it. Setup keeps the grade's 20 ps margin.
 
@@ -378,3 +383,14 @@ on it:
   arrivals differ by branch (2.5 ps on the branch above), so the pick
   depends on that difference as well as on the tree; its cause at the
   clock wires' extraction is not yet read.
+
+Layout 12 (f900b-01) is the next attempt at the hold target, with the
+9 ps margin of section 5.3 and nothing else changed. Sign-off's slack
+check alone on it (not a full run) read hold at FF +7.5 ps and setup at
+SS +26.2 ps, and its power check alone 74.31 mW; the reference check
+passed on the slack run's tables (core_clk
+0.62 ps at SS), and the models held (row_clk -0.7/+2.2 ps against release
+1.2, core_clk +1.2/+1.0 and apb_clk -1.7/-1.8 ps against release 1.3).
+The reference pair came within 1 ps on this layout without a fix aimed
+at it, so its cause stays open. Layout 12 has had no full sign-off and no
+release run.

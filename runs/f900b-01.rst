@@ -269,6 +269,34 @@ signoff-10 the models read row_clk -0.5 and +0.3 ps against release
 1.2's, core_clk +1.6 and +0.5 ps and apb_clk +0.3 and 0.0 ps against
 release 1.3's; sign-off read setup +25.7 ps and hold +5.955 ps.
 
+Run 12: hold margin measured on revision B
+------------------------------------------
+
+signoff-10 read hold at FF +5.955 ps at ``scan_in[2]`` into
+``u_eri.u_contract_ctl.bra_base[3]``, where the flow read +8.09 ps on the
+same layout: sign-off clocks the capturing register 2.5 ps later (through
+``clkbuf_3_1_0_core_clk``) and counts the budget from a reference 1.0 ps
+later. Run 12 takes the margin from that difference (2.1 ps, rounded up
+to 3, plus 6: 9 ps, ``flow/f900b/config.mk``) and changes nothing else.
+It was built in a clean clone of ``8e87e8e`` with the settings of
+``fd51ac0`` and the margin set to 9 (the comment above the margin was
+written after the run), ``make f900-synth f900b-layout THREADS=8`` in an
+empty build folder, 19 min 24 s beside other runs.
+
+The flow read setup at SS +9.6 ps and hold at FF +9.1 ps after the ECO
+stage's second round; the row clock trim kept LVT. Hold buffers 716
+(port 673, macro 41, register to register 2), cell area 9,007.6 um2,
+SLVT 3,878 of 63,049 cells (6.2%; the recovery had less setup to give),
+52 overflowed gcell edges at the first global route. Sign-off's slack
+check alone (``signoff run ... --only slack,goals``, 18 min): hold at FF
++7.5 ps (``qin_data[50]``), setup at SS +26.2 ps, shift +5.02 ns.
+Sign-off's power check alone (``--only power``, 17 min) read 74.31 mW.
+On the slack run's tables ``check_reference.py`` passed (core_clk
+0.62 ps at SS, 0.28 ps at FF; row_clk and apb_clk within 0.27 ps), and
+the models held against releases 1.2 and 1.3's views of signoff-10's
+build (row_clk -0.7 and +2.2 ps; core_clk +1.2 and +1.0 ps; apb_clk -1.7
+and -1.8 ps). No full sign-off was run on this layout.
+
 3. Summary
 ==========
 
@@ -290,6 +318,7 @@ Run    Hold     Port   Macro  Scan   Setup   Hold FF   SLVT cells  Models (ps)
 9      -        -      -      -      +14.8   +5.2      2,209       -
 10     718      706    11     0      +13.7   +7.2      2,210       6.2/1.3/0.1
 11     724      712    11     0      +17.3   +7.25     2,210       0.5/1.6/0.3
+12     716      673    41     0      +9.6    +9.1      3,878       2.2/1.2/1.8
 =====  =======  =====  =====  =====  ======  ========  ==========  ===============
 
 Models are the largest change of the mean insertion delay over the six
@@ -300,4 +329,4 @@ build.
 Cell area on the final database, in um2 (``tests/f900b/dump_masters.tcl``,
 standard cells without fill, decap and taps, as sign-off counts it): run
 8 9,191.2 (signoff-09), run 9 9,007.7, run 10 9,009.0, run 11 9,009.6
-(signoff-10); release 1.3 9,233.95 (signoff-08).
+(signoff-10), run 12 9,007.6; release 1.3 9,233.95 (signoff-08).

@@ -54,8 +54,12 @@ own check passed but `f900b-check-reference`. Open, with their causes in
 - hold at FF is +5.955 ps against revision B's own target of +6 ps, at
   `scan_in[2]` into the first register of scan chain 2: sign-off's clock
   arrivals there differ from the flow's by 2.1 ps, where the 7 ps margin
-  allowed 1 ps; the next attempt is a 9 ps margin measured on revision B's
-  own layout;
+  allowed 1 ps. The layout settings now carry a 9 ps margin measured on
+  revision B's own layout (layout 12 of `runs/f900b-01.rst`): sign-off's
+  slack check alone read hold at FF +7.5 ps and setup +26.2 ps on it, and
+  the reference and models checks passed on it (power 74.31 mW by the power check alone), but it has
+  had no full sign-off and no release run, so the figures in this section
+  are signoff-10's, from commit `8e87e8e`;
 - `f900b-check-reference` fails: the flow's core_clk budget reference is
   1.42 ps at SS from sign-off's (target 1 ps; 0.58 ps in signoff-09).
 
