@@ -409,9 +409,9 @@ with commits `28ea688` and `6c365ec`, the grade's synthesis and placement,
 its floorplan check, its switched straps and its configuration's
 `lock,design`, and then `make f900b-ci`: the files of releases 1.0 to 1.3
 compared with their commits, revision B's placement, floorplan check,
-switched straps and configuration's `lock,design`. It took 24 minutes on a clean checkout of commit
-`8e87e8e` with an empty HOME, beside a sign-off run (27.5 minutes on
-`c9a3437`).
+switched straps and configuration's `lock,design`. It took 31 minutes on a clean checkout of commit
+`28ce5b9` with an empty HOME (24 minutes on `8e87e8e` beside a sign-off
+run; later commits change documents only).
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
