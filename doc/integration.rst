@@ -72,9 +72,13 @@ section 7.
 ====================
 
 ``core_clk``, ``row_clk`` and ``apb_clk`` are asynchronous to each other,
-and each reset pin is asynchronous and synchronized inside. Every flip-flop
-has a synchronous reset, so from chip power-on the block's outputs are
-undefined until each reset has passed its two-flop synchronizer and acted:
+and each reset pin is asynchronous and synchronized inside by two
+flip-flops of its own clock. Each reset pin must be held low across at
+least two rising edges of its own clock, with that clock running, because a
+shorter pulse may be missed. No flip-flop has an asynchronous reset, so
+each reset acts at an edge of its own clock, and from chip power-on the
+block's outputs are undefined until each reset has passed its synchronizer
+and acted:
 ``qin_ready`` and ``iout_valid`` are low from the fifth ``core_clk`` edge of
 ``core_rst_n`` on, and the clamps hold once ``apb_rst_n`` has acted on the
 power controller. The port

@@ -181,14 +181,18 @@ Offset   Name            Access  Fields
 =======  ==============  ======  ========================================================
 
 Reset values are zero except ID, CONFIG and the BIST macro mask, which resets
-to all ones. The datapath registers are reset by the datapath reset (a core
-reset or a power cycle), not by the APB reset.
+to all ones. STATUS and PWR_STATUS show the live state, so STATUS reads 0x01
+(idle) after a datapath reset, and PWR_STATUS reads 0x0C after an APB reset
+that leaves the state OFF with ``pwr_req`` low. The datapath registers are
+reset by the datapath reset (a core reset or a power cycle), not by the APB
+reset.
 
 The fields behave as follows.
 
 - ENABLE lets the engine take quartets. ``qin_ready`` is high only while
-  ENABLE and TABLE_VALID are set, the intake is open (section 7) and the
-  unpacker has room. Clearing ENABLE closes the intake after the quartet in
+  the unpacker has room and either ENABLE and TABLE_VALID are set and the
+  intake is open (section 7), or a quartet whose first beat was taken
+  awaits its other beats. Clearing ENABLE closes the intake after the quartet in
   progress, and the quartets already taken still finish.
 - TABLE_VALID is set by software after it has loaded the Boys table. It is
   cleared by the datapath reset, by a BIST start and by an uncorrectable
@@ -196,8 +200,9 @@ The fields behave as follows.
   It can't be set while ECC_STATUS bit 1 is set.
 - The engine is stopped when ENABLE is clear, and idle when no partial
   descriptor is held, no quartet is in flight and the output ring is empty.
-- ECC_STATUS bit 0 is set when a Boys table read corrects a single error,
-  and bit 1 when a read finds an uncorrectable one. Writing a one clears a
+- ECC_STATUS bit 0 is set when a Boys table read by a quartet corrects a
+  single error, and bit 1 when such a read finds an uncorrectable one. BIST
+  reads of the table are not reported in ECC_STATUS. Writing a one clears a
   bit. A corrected error changes nothing else.
 - TABLE_DATA writes the value at TABLE_ADDR with its seven Hsiao check bits
   and then increments TABLE_ADDR. With RAW set the check bits come from
@@ -309,7 +314,10 @@ holds and waits until the sink has taken every result beat, with no time
 limit, then acknowledges the stop. The controller then waits for any
 forwarded APB access to complete, engages the clamps, holds the datapath
 reset and drops ``pwr_ack``, which returns the state to OFF. The regulator
-may switch the rail off after ``pwr_ack`` falls. If ``pwr_req`` rises again
+may switch the rail off after ``pwr_ack`` falls. The datapath can't
+acknowledge the stop while ``core_rst_n`` holds it in reset, so a power-down
+started while ``core_rst_n`` is held ends only after it is released. If
+``pwr_req`` rises again
 in STOPPING, the controller withdraws the stop request, waits until the
 datapath has withdrawn its acknowledge and returns to ON, so a stale
 acknowledge can never end a later power-down.
@@ -320,9 +328,12 @@ unless ``test_mode`` is high.
 8. Resets
 =========
 
-Each reset port is asynchronous at the pin and is synchronized in its own
-clock domain. Every flip-flop has a synchronous reset. The effect of each
-reset alone is given below.
+Each reset port is asynchronous at the pin and is synchronized by two
+flip-flops of its own clock. No flip-flop has an asynchronous reset, so each
+reset acts at an edge of its own clock. Each reset pin must be held low
+across at least two rising edges of its own clock, with that clock running,
+because a shorter pulse may be missed. The effect of each reset alone is
+given below.
 
 ===============  =============================================================
 Reset            Effect
@@ -335,7 +346,8 @@ Reset            Effect
                  of the reset on, once it has passed its synchronizer and
                  acted; from a power-on state they are undefined before
                  that. A forwarded APB access completes after the reset
-                 ends.
+                 ends. A power-down started while the reset is held ends
+                 only after it is released.
 ``row_rst_n``    Clears both row bus stages. Nothing else is affected.
 ``apb_rst_n``    Resets the APB register file and the power controller. If
                  ``pwr_req`` is high and the state was ON, the state stays ON
