@@ -167,3 +167,26 @@ f900b-equiv:
 	  -e "s|@THREADS@|$(F900_EQUIV_THREADS)|" tools/eqcheck_f900b.yaml > $(F900B_EQUIV_DIR)/job.yaml
 	cd $$(realpath $(F900B_EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -3 eqcheck.out; exit $$status
+
+# ==========================================================================
+# ECO 2: equivalence of the ECO netlist
+# ==========================================================================
+# The patched RTL of ECO 2 against the netlist of the ECO 2 database, both
+# under the top eri_engine, with the hints of ECO 2's synthesis.
+ECO2_EQUIV_DIR      = $(BUILD_DIR)/eco2/equiv
+ECO2_EQUIV_NETLIST ?= $(ECO2_FINAL)/eri_engine.v
+ECO2_EQUIV_THREADS  = 4
+
+.PHONY: eco2-equiv
+eco2-equiv:
+	rm -rf $(ECO2_EQUIV_DIR)
+	mkdir -p $(ECO2_EQUIV_DIR)/in
+	gatesyn ref --top eri_engine -G CONTRACTION_LANES=$(LANES) --ignore-assertions --threads $(ECO2_EQUIV_THREADS) \
+	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(ECO2_EQUIV_DIR)/in/ref.v $(ECO2_RTL) > $(ECO2_EQUIV_DIR)/ref.log 2>&1
+	python3 tests/tall/remove_ports.py $(ECO2_EQUIV_NETLIST) $(ECO2_EQUIV_DIR)/in/net.v \
+	  --module eri_engine --port scan_out
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" -e "s|@STAGES@|$$(realpath $(ECO2_DIR)/synth/stages)|" \
+	  -e "s|@THREADS@|$(ECO2_EQUIV_THREADS)|" tools/eqcheck_eco2.yaml > $(ECO2_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(ECO2_EQUIV_DIR)) && $(EQUIV_CMD) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; exit $$status
