@@ -1504,3 +1504,179 @@ f900b-congestion: $(F900B_GRT_DEF)
 	  $(F900B_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
 	convert $(F900B_PICTURES)/congestion_All.png -resize 1000x -colors 64 doc/images/f900b_congestion.png
+
+# ==========================================================================
+# ECO 2: sources
+# ==========================================================================
+# ECO 2's patches go on top of ECO 1's, in a copy of the sources of its
+# own, so rtl/, tb/ and release 1.1 stay as released.
+ECO2_DIR      = $(BUILD_DIR)/eco2
+ECO2_SRC      = $(ECO2_DIR)/src
+ECO2_PATCHES  = $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+ECO2_APPLIED  = $(ECO2_SRC)/applied.txt
+STAGE_eco2src = $(ECO2_PATCHES) $(sort $(shell find $(ECO1_COPIED) -type f -not -name '*.pyc'))
+
+.PHONY: eco2-src eco2-unit signoff-ci-eco2
+eco2-src: $(ECO2_APPLIED)
+
+$(ECO2_APPLIED): $(STAMP_DIR)/eco2src.sha
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO1_COPIED) $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -d $(ECO2_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	  echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+
+eco2-unit: $(ECO2_APPLIED)
+	$(MAKE) --no-print-directory unit UNIT_SRC=$(ECO2_SRC) UNIT_DIR=$(ECO2_DIR)/unit
+
+signoff-ci-eco2: $(ECO2_APPLIED)
+	signoff run signoff/eri_engine_eco2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD_DIR)/signoff/ci-eco2
+
+# ==========================================================================
+# ECO 2: synthesis of the patched RTL
+# ==========================================================================
+# The equivalence reference of the ECO 2 netlist. It is never laid out.
+ECO2_NETLIST = $(ECO2_DIR)/synth/eri_engine.v
+ECO2_RTL     = $(addprefix $(ECO2_SRC)/,$(RTL))
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_NETLIST): $(ECO2_APPLIED)
+	mkdir -p $(ECO2_DIR)
+	$(SYNTH_CMD) $(ECO2_DIR)/synth $(LANES) $(ECO2_RTL) > $(ECO2_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(ECO2_DIR)/synth.log; exit 1)
+
+# ==========================================================================
+# ECO 2: metal-only change on the release 1.1 layout
+# ==========================================================================
+# The stage starts from release 1.1's final database, ECO 1's.
+ECO2_RESULTS = $(FLOW_WORK)/results/asap7/eri_engine/eco2
+ECO2_REPORTS = $(FLOW_WORK)/reports/asap7/eri_engine/eco2
+ECO2_FLOW    = $(FLOW_CMD) FLOW_VARIANT=eco2
+ECO2_FINAL   = $(ECO2_DIR)/final
+STAGE_eco2   = $(FLOW_SETTINGS) $(addprefix flow/scripts/,eco2.tcl boys_access.tcl final.tcl)
+
+.PHONY: eco2 eco2-final
+eco2: $(ECO2_RESULTS)/6_1_fill.odb
+eco2-final: $(ECO2_FINAL)/eri_engine.def
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.gds $(STAMP_DIR)/eco2.sha
+	mkdir -p $(ECO2_RESULTS)
+	ECO2_START_DB=$(ECO1_RESULTS)/6_final.odb \
+	  $(ECO2_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco2
+	test -f $@
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	$(ECO2_FLOW) do-6_final.sdc do-6_report do-gds
+
+# The final DEF may differ from release 1.1's only in the nets that the
+# stage lists as touched.
+$(ECO2_FINAL)/eri_engine.def: $(ECO2_RESULTS)/6_final.gds
+	python3 tests/eco/compare_layouts.py $(ECO1_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def \
+	  --touched $$(cat $(ECO2_REPORTS)/eco2_nets.txt) | tee $(ECO2_REPORTS)/compare_layouts.txt
+	mkdir -p $(ECO2_FINAL)
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/eri_engine.def
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL)/eri_engine.gds
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_FINAL)/eri_engine.v
+
+# ==========================================================================
+# ECO 2: own checks and hand-off views on the ECO database
+# ==========================================================================
+ECO2_ODB    = $(ECO2_RESULTS)/6_final.odb
+ECO2_CHECKS = $(ECO2_DIR)/checks
+ECO2_SPARES = $(PROJECT_DIR)/eco/eco2/spares_used.txt
+
+.PHONY: eco2-check-spares eco2-check-place eco2-netlist eco2-handoff-views eco2-check-views
+eco2-check-spares:
+	SPARES_USED=$(ECO2_SPARES) $(ECO2_FLOW) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares
+
+eco2-check-place:
+	$(MAKE) --no-print-directory check-place PLACED_ODB=$(ECO2_ODB) CHECK_DIR=$(ECO2_CHECKS)
+
+eco2-netlist:
+	$(MAKE) --no-print-directory netlist NETLIST_DB=$(ECO2_ODB) NETLIST_DIR=$(ECO2_DIR)/netlist
+
+eco2-handoff-views:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO2_FINAL) HANDOFF_RESULTS=$(ECO2_RESULTS)
+
+eco2-check-views:
+	$(MAKE) --no-print-directory check-views HANDOFF_DIR=$(ECO2_FINAL) HANDOFF_DB=$(ECO2_ODB) \
+	  VIEWS_WORK=$(ECO2_CHECKS)/views
+
+# Slack of the changed paths, by mode and corner, on the hand-off
+# parasitics of the ECO database
+ECO2_THROUGH = allowed u_eri.u_spare_17.nor2/Y \
+               load u_eri._056463_/Y \
+               acknowledge u_eri._066619_/Y
+
+.PHONY: eco2-paths
+eco2-paths:
+	@mkdir -p $(ECO2_CHECKS)
+	@for mode in func_on func_off shift; do for corner in ss ff; do \
+	  libs="$(HANDOFF_LIBS_ss)"; [ $$corner = ss ] || libs="$(HANDOFF_LIBS_ff)"; \
+	  PATHS_DB=$(ECO2_ODB) PATHS_SDC=$(SDC) PATHS_DIR=$(ECO2_FINAL) PATHS_MODE=$$mode \
+	    PATHS_CORNER=$$corner PATHS_LIBS="$$libs" PATHS_THROUGH="$(ECO2_THROUGH)" \
+	    $(HANDOFF_CMD) tests/eco/path_slack.tcl > $(ECO2_CHECKS)/paths_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	cat $(ECO2_CHECKS)/paths_*.log | grep -E "^(SLACK|FAIL)" | tee $(ECO2_CHECKS)/paths.txt; \
+	! grep -q "^FAIL" $(ECO2_CHECKS)/paths.txt && [ $$(grep -c "^SLACK" $(ECO2_CHECKS)/paths.txt) -eq 24 ]
+
+# ==========================================================================
+# ECO 2: the new run on release 1.1
+# ==========================================================================
+# access_reset must fail on release 1.1: on its RTL (the patched copy of
+# ECO 1 with ECO 2's bench) and on its synthesized and final netlists,
+# through sign-off's bench and netlist simulation of that run alone with
+# release 1.1's files. The target prints the check's lines and fails
+# unless access_reset fails in each.
+ECO2_ON_RELEASE = $(ECO2_DIR)/on_release
+
+.PHONY: eco2-release-miss
+eco2-release-miss: $(ECO2_APPLIED) $(ECO1_APPLIED)
+	@rm -rf $(ECO2_ON_RELEASE) && mkdir -p $(ECO2_ON_RELEASE)/src
+	@cp -r $(ECO1_SRC)/rtl $(ECO2_ON_RELEASE)/src/
+	@cp -r $(ECO2_SRC)/tb $(ECO2_ON_RELEASE)/src/
+	@python3 -c 'import json, sys; d = json.load(open("eco/eco2/design.json")); \
+	  d["files"] = [f.replace("build/eco2/src/", sys.argv[1]) for f in d["files"]]; \
+	  d["bench"]["files"] = [f.replace("build/eco2/src/", sys.argv[1]) for f in d["bench"]["files"]]; \
+	  d["bench"]["plusargs"] = ["+test=access_reset"]; print(json.dumps(d, indent=2))' \
+	  $(ECO2_ON_RELEASE)/src/ > $(ECO2_ON_RELEASE)/design.json
+	@sed -e 's|^design  = .*|design  = "$(ECO2_ON_RELEASE)/design.json"|' \
+	  -e 's|^synth = .*|synth = "$(ECO1_NETLIST)"|' \
+	  -e 's|^def   = .*|def   = "$(ECO1_FINAL)/eri_engine.def"|' \
+	  -e 's|^gds   = .*|gds   = "$(ECO1_FINAL)/eri_engine.gds"|' $(ECO2_CONFIG) > $(ECO2_ON_RELEASE)/on_release.toml
+	@signoff run $(ECO2_ON_RELEASE)/on_release.toml --only bench,gatesim -j $(THREADS) \
+	  --out $(BUILD_DIR)/signoff/eco2-on-release > $(ECO2_ON_RELEASE)/on_release.log 2>&1; \
+	grep -E "bench|gatesim|fail " $(ECO2_ON_RELEASE)/on_release.log; \
+	[ $$(grep -c "^ *fail " $(ECO2_ON_RELEASE)/on_release.log) -eq 3 ] && \
+	[ $$(grep -c "^ *fail .*test=access_reset" $(ECO2_ON_RELEASE)/on_release.log) -eq 3 ]
+
+# ==========================================================================
+# ECO 2: sign-off
+# ==========================================================================
+ECO2_CONFIG = signoff/eri_engine_eco2.toml
+
+.PHONY: signoff-eco2
+signoff-eco2: eco2-final eco2-synth
+	@failed=""; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/eco2 || failed="$$failed signoff"; \
+	$(MAKE) eco2-unit || failed="$$failed eco2-unit"; \
+	$(MAKE) eco2-check-spares || failed="$$failed eco2-check-spares"; \
+	$(MAKE) eco2-check-place || failed="$$failed eco2-check-place"; \
+	$(MAKE) eco2-netlist || failed="$$failed eco2-netlist"; \
+	$(MAKE) eco2-handoff-views || failed="$$failed eco2-handoff-views"; \
+	$(MAKE) eco2-check-views || failed="$$failed eco2-check-views"; \
+	$(MAKE) eco2-paths || failed="$$failed eco2-paths"; \
+	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# The patched copy's unit tests, design and bench, in CI
+.PHONY: eco2-ci
+eco2-ci: eco2-unit signoff-ci-eco2

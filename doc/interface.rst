@@ -345,9 +345,15 @@ Reset            Effect
                  and ``iout_valid`` are low from the fifth ``core_clk`` edge
                  of the reset on, once it has passed its synchronizer and
                  acted; from a power-on state they are undefined before
-                 that. A forwarded APB access completes after the reset
-                 ends. A power-down started while the reset is held ends
-                 only after it is released.
+                 that. A forwarded APB access that meets the reset is
+                 performed once: if the datapath performed it before the
+                 reset acted, it completes with that answer, also while
+                 the reset is held, and otherwise it is performed after
+                 the reset ends and answers with the values after it
+                 (release 1.1.1; in releases 1.0 to 1.3 the first case
+                 can end with zero data and no ``apb_pslverr``). A
+                 power-down started while the reset is held ends only
+                 after it is released.
 ``row_rst_n``    Clears both row bus stages. Nothing else is affected.
 ``apb_rst_n``    Resets the APB register file and the power controller. If
                  ``pwr_req`` is high and the state was ON, the state stays ON

@@ -153,9 +153,28 @@ access. The held fields are thus read only under the synchronized request.
 rising ``xreq`` to a rising ``xack`` takes three to four ``core_clk``
 cycles, and one more when the first synchronizer flip-flop resolves late.
 
-A write returns ``xrdata`` = 0. If the datapath reset arrives while ``xreq``
-is high, the access is performed once the reset has ended, because the
-synchronized request then rises again.
+A write returns ``xrdata`` = 0.
+
+In release 1.1.1 (``eco2.rst``) the ``xreq`` synchronizer, ``xack``,
+``xrdata`` and ``xerr`` are never cleared by the datapath reset, and an
+access cycle starts only while ``xack`` is low. Each forwarded access that
+meets a datapath reset is then performed exactly once, as follows.
+
+- If its access cycle ends before the reset acts, the access is performed
+  then and answers with the register values before the reset, or with the
+  error of a refused write. ``xack``, ``xrdata`` and ``xerr`` hold across
+  the reset until the synchronized request falls, so the access completes
+  with that answer, also while the reset is still held. The effect of a
+  write is then cleared with its register if the reset clears it.
+- Otherwise the access is performed once the reset has ended and answers
+  with the values after the reset. This includes an access cycle at whose
+  end the reset acts: it has no effect, loads a zero answer and raises no
+  ``xack``.
+
+Releases 1.0 to 1.3 clear ``xack``, ``xrdata`` and ``xerr`` and the ``xreq``
+synchronizer with the datapath reset. An access whose ``xack`` the APB
+slave has already seen then completes with ``xrdata`` = 0 and no error, and
+one whose ``xack`` it has not seen is performed again after the reset.
 
 3.2 Register behaviour
 ----------------------

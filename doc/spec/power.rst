@@ -325,12 +325,24 @@ Signal                              From         To           Scheme
 ``stop_ack``                        core_clk     apb_clk      ``u_pwr.u_stop_ack_sync``, cleared by the
                                                               APB reset
 ``xack``                            core_clk     apb_clk      ``u_apb.u_xack_sync``, never cleared
-``xrdata``, ``xerr``                core_clk     apb_clk      held while ``xack`` is high, taken when the
-                                                              synchronized ``xack`` is high
-``xreq``, ``stop_req``              apb_clk      core_clk     synchronized in ``u_eri``
+``xrdata``, ``xerr``                core_clk     apb_clk      loaded only in an access cycle, held while
+                                                              ``xack`` is high, taken when the synchronized
+                                                              ``xack`` is high
+``xreq``                            apb_clk      core_clk     ``u_eri.u_core_regs.u_xreq_sync``, never
+                                                              cleared
+``stop_req``                        apb_clk      core_clk     ``u_eri.u_sequencer.u_stop_sync``, cleared by
+                                                              the datapath reset
 ``xwrite``, ``xaddr``, ``xwdata``   apb_clk      core_clk     loaded while ``xreq`` is low, held while high
 ``eri_rst_raw_n``                   apb_clk      core_clk     ``reset_sync`` in ``u_eri``
 ==================================  ===========  ===========  ==============================================
+
+The table is that of release 1.1.1. No value crosses under the forwarded
+access while its sender's reset could change it and the acknowledge that
+qualifies it could still be taken, and the stop handshake carries no value
+besides its acknowledge. In releases 1.0 to 1.3 the datapath reset also
+clears ``u_xreq_sync``, ``xack``, ``xrdata`` and ``xerr``, so an answer
+that ``apb_regs`` has not yet taken can be lost (datapath control, section
+3.1).
 
 8. Verification
 ===============
