@@ -139,10 +139,12 @@ and no hold requirement.
 
 The ECO is signed off with its own configuration
 (``signoff/eri_engine_eco2.toml``), which holds it to the block's limits and
-compares it with release 1.1. It is named ``eri_engine-eco2``, a variant
-of the block, so the block's pending row for the Boys table's M4.W.5
-markers covers it, as it covers releases 1.0 and 1.1. Results are recorded
-in ``runs/eco2-01.rst``.
+compares it with release 1.1. Its drc check fails on the Boys table's
+M4.W.5 markers, the item that ``signoff/pending`` holds open for releases
+1.0 and 1.1. That file takes no row for ECO 2, because it is a file of
+releases 1.0 to 1.3, which the frozen-file checks hold byte for byte, so
+sign-off ends in SIGNOFF FAIL with drc the one failed check. Results are
+recorded in ``runs/eco2-01.rst`` and ``runs/signoff-11.rst``.
 
 The bench's run ``+test=access_reset`` sweeps a core reset across three
 forwarded accesses: a read of CONFIG, a read of the unlisted address 0x130
@@ -168,5 +170,6 @@ where it must fail in each.
 The limits of release 1.1 (``eco1.rst`` section 5 and ``release.rst``
 section 4) hold unchanged, because the layout is that of release 1.1 but
 for the touched nets. The Boys table's M4.W.5 markers keep the block
-unsigned, and ``--release`` fails on them. Releases 1.2 and 1.3, the tall
+unsigned: sign-off fails on them, with no pending row (section 4), and so
+does ``--release``. Releases 1.2 and 1.3, the tall
 tile and the 900 MHz grade, carry the fault that ECO 2 mends.

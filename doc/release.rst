@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release.rst : contents and known limits of releases 1.0 and 1.1
+.. release.rst : contents and known limits of the releases
 .. ==========================================================================
 
 ========
@@ -20,19 +20,19 @@ view is kept in the repository; each is rebuilt from the committed files.
 The hand-off set is listed below. ``doc/integration.rst`` section 5 says how
 each view is made and checked.
 
-==================================  =========================================
-File                                View
-==================================  =========================================
-``eri_engine.gds``                  merged layout
-``eri_engine.v``                    final netlist
-``eri_engine_ss.spef``, ``_ff``     parasitics at the slow and fast corners
-``eri_engine.upf``                  power intent
-``eri_engine.lef``                  abstract
+===================================  =========================================
+File                                 View
+===================================  =========================================
+``eri_engine.gds``                   merged layout
+``eri_engine.v``                     final netlist
+``eri_engine_ss.spef``, ``_ff``      parasitics at the slow and fast corners
+``eri_engine.upf``                   power intent
+``eri_engine.lef``                   abstract
 ``eri_engine_MODE_ss.lib``, ``_ff``  timing models, MODE = func_on, func_off,
-                                    shift
-``eri_engine_MODE.sdc``             stand-alone constraints of each mode
-``eri_engine_pins.txt``             pin order
-==================================  =========================================
+                                     shift
+``eri_engine_MODE.sdc``              stand-alone constraints of each mode
+``eri_engine_pins.txt``              pin order
+===================================  =========================================
 
 2. Known limits of release 1.0
 ==============================
@@ -60,6 +60,15 @@ the run that shows it.
 * The timing models declare a maximum capacitance of 10 fF on every
   output, the load at which the block was signed; three scan outputs share
   their nets with logic inside the block.
+* A forwarded APB access that meets a core reset can return a wrong
+  answer. The datapath reset clears ``xrdata``, ``xerr``, ``xack`` and the
+  ``xreq`` synchronizer, so a reset that acts in the 20 ns after ``xack``
+  has reached the APB slave's synchronizer ends the access with zero data
+  and no ``apb_pslverr`` (a read of CONFIG returns 0, an unlisted address
+  and a refused write are answered OKAY), and a reset that clears ``xack``
+  before the slave has seen it lets the access be performed again after
+  the reset. Release 1.1.1 mends it (``eco2.rst``); the bench's
+  ``access_reset`` run fails on this release.
 
 3. Release 1.1
 ==============
@@ -94,6 +103,9 @@ added.
   outstanding, or a closure stalls it (``interface.rst`` section 6.1).
 * The results of the quartets taken before the closure leave unmarked, so
   software discards the whole batch.
+* A forwarded APB access that meets a core reset can return zero data
+  without ``apb_pslverr``, or be performed twice, as in release 1.0
+  (section 2). Release 1.1.1 mends it.
 
 5. Release 1.2
 ==============
@@ -128,6 +140,10 @@ the layout (sections 2 and 4). Those of its layout are listed below.
 - The DRC deck ran on 72 of the tile's 360 windows.
 - The memories have typical timing views only, so paths through them and
   their power are estimates, as in the block.
+- A forwarded APB access that meets a core reset can return zero data
+  without ``apb_pslverr``, or be performed twice, as in releases 1.0 and
+  1.1 (section 2). The tile has release 1.1's netlist, so ECO 2's mend is
+  not in it.
 
 7. Release 1.3
 ==============
@@ -165,3 +181,33 @@ its layout (sections 4 and 6). Those of its layout are listed below.
   taken from a release 1.2 build (``flow/f900/row_tree.txt``,
   ``flow/f900/pins_tall.tcl``).
 - The DRC deck ran on 72 of the grade's 360 windows.
+- A forwarded APB access that meets a core reset can return zero data
+  without ``apb_pslverr``, or be performed twice, as in releases 1.0 to
+  1.2 (section 2). The grade is release 1.1's function synthesized again,
+  so ECO 2's mend is not in it.
+
+9. Release 1.1.1
+================
+
+Release 1.1.1 is release 1.1 with ECO 2 (``eco2.rst``): a forwarded APB
+access that meets a core reset is performed exactly once and completes
+with the answer of that access, the one formed before the reset if the
+datapath performed it then, and otherwise the one formed after the reset.
+The change was made in metal on release 1.1's layout, with one spare
+NOR2 and five pins moved to existing nets. The RTL and bench changes are
+the patches in ``eco/eco2``, applied after ECO 1's to a copy of the
+sources, so the repository still builds releases 1.0 and 1.1 exactly and
+builds release 1.1.1 from release 1.1 (``make eco2-final``). The register
+map, reset values, ports, pins, outline, placement and clock trees are
+those of release 1.1.
+
+The hand-off set of release 1.1.1 holds the same views as that of release
+1.1, written from the ECO 2 database into ``build/eco2/final`` by ``make
+eco2-handoff-views`` and checked by ``make eco2-check-views``.
+
+10. Known limits of release 1.1.1
+=================================
+
+The limits of release 1.1 (section 4) hold for release 1.1.1 but the one
+that ECO 2 mends. The block is not signed off, for the Boys table's
+M4.W.5 markers of section 2.

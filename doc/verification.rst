@@ -524,13 +524,13 @@ The bench cannot place an APB write in the cycle of the error, so the
 fault that drops only the error pulse, which moves the clear by one cycle,
 is left to the unit test.
 
-===========================  ==========================================  ==============================
-Fault                        Change                                      Fails
-===========================  ==========================================  ==============================
-``eco1_clear_term_dropped``  ``core_regs.v`` as released                 ``ecc_restart``, unit test
-``eco1_seen_term_dropped``   ``uncorrectable_seen`` left out of the term ``ecc_restart``, unit test
-``eco1_event_term_dropped``  ``uncorrectable_event`` left out            unit test only
-===========================  ==========================================  ==============================
+===========================  ===========================================  ==========================
+Fault                        Change                                       Fails
+===========================  ===========================================  ==========================
+``eco1_clear_term_dropped``  ``core_regs.v`` as released                  ``ecc_restart``, unit test
+``eco1_seen_term_dropped``   ``uncorrectable_seen`` left out of the term  ``ecc_restart``, unit test
+``eco1_event_term_dropped``  ``uncorrectable_event`` left out             unit test only
+===========================  ===========================================  ==========================
 
 The new run also fails on the release 1.0 netlists, which shows that it
 needs the change (``runs/eco1-01.rst``).
@@ -625,7 +625,55 @@ the flow's core_clk reference 1.42 ps at SS from sign-off's
 (``runs/signoff-10.rst``, section 4). It stays in ``make signoff-f900b``
 as a failing check until the layout meets it.
 
-14. Not covered
+14. ECO 2
+=========
+
+Release 1.1.1 (``eco2.rst``) is verified on a copy of the released sources
+with the patches of ``eco/eco1`` and then ``eco/eco2`` applied (``make
+eco2-src``). The bench gains a tenth run.
+
+========================  ========================================================  ==================
+Run                       Sequence and checks                                       Covers
+========================  ========================================================  ==================
+``+test=access_reset``    After power-up CONFIG is read once as the reference.      core reset in
+                          Three forwarded accesses are each met by a core reset     mid-access,
+                          that starts at 63 offsets, 1.45 ns apart from 9.9 ns      interface 8
+                          before the setup phase to 80 ns after it, and lasts
+                          30 ns or 3 ``core_clk`` cycles: a read of CONFIG, which
+                          must return the reference without ``apb_pslverr``; a
+                          read of 0x130, which must end with ``apb_pslverr`` and
+                          zero data; a TABLE_DATA write with ENABLE set, which
+                          must end with ``apb_pslverr`` and TABLE_ADDR 0
+                          (performed before the reset) or without it and
+                          TABLE_ADDR 1 (performed after). CTRL must read 0 after
+                          each reset. 378 accesses, 83 us at one lane.
+========================  ========================================================  ==================
+
+Three faults in ``signoff/eri_engine_eco2.toml`` put back part of release
+1.1's reset on the forwarded access. Each fails ``access_reset`` on RTL, as
+seen on the patched copy before the sign-off run. The first fails at a
+CONFIG read with the long reset, the other two at a refused write with
+the short one, which ends with ``apb_pslverr`` and TABLE_ADDR 1.
+
+============================  ==============================================  ===================
+Fault                         Change                                          Fails
+============================  ==============================================  ===================
+``eco2_answer_cleared``       ``xrdata`` and ``xerr`` cleared by the reset    ``access_reset``
+``eco2_xack_cleared``         ``xack`` cleared by the reset                   ``access_reset``
+``eco2_request_taken_again``  access cycle no longer waits for ``xack`` low   ``access_reset``
+============================  ==============================================  ===================
+
+``make eco2-release-miss`` runs ``access_reset`` alone through sign-off's
+bench and netlist simulation on release 1.1's RTL and on its synthesized
+and final netlists, and passes only if it fails in all three. The own
+checks of release 1.1 run on the ECO database through ``make
+signoff-eco2``: placement and isolation in every mode, the four netlist
+simulations, the spare check with ECO 1's and ECO 2's used pins, the
+hand-off views and their checks, the slacks through the changed gates
+(``make eco2-paths``) and the proof of the ECO netlist against the
+patched RTL (``make eco2-equiv``).
+
+15. Not covered
 ===============
 
 The testbench leaves the cases below to other checks or open. A fall of

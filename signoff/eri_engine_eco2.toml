@@ -3,12 +3,12 @@
 # ==========================================================================
 # ECO 2 is a metal-only change on the release 1.1 layout. Its design is the
 # copy of the sources with ECO 1's and ECO 2's patches, and files.synth the
-# synthesized copy. It is named as a variant of the block, so the block's
-# row for the Boys table's M4.W.5 markers in signoff/pending, a file of
-# releases 1.0 to 1.3, covers the same markers here.
+# synthesized copy. The drc check fails on the Boys table's M4.W.5 markers,
+# the open item of releases 1.0 and 1.1. signoff/pending has no row for
+# this configuration, because it is a file of releases 1.0 to 1.3, which
+# the frozen-file checks hold byte for byte.
 
 include = "signoff/eri_engine_eco2.limits.toml"
-name    = "eri_engine-eco2"
 design  = "eco/eco2/design.json"
 
 # The RTL match runs out of time on the five FP32 multipliers as for the
