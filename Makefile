@@ -1680,3 +1680,15 @@ signoff-eco2: eco2-final eco2-synth
 # The patched copy's unit tests, design and bench, in CI
 .PHONY: eco2-ci
 eco2-ci: eco2-unit signoff-ci-eco2
+
+# The touched nets around the spare cluster, on release 1.1's placement
+ECO2_PICTURE = doc/images/eco2.png
+
+.PHONY: eco2-picture
+eco2-picture:
+	mkdir -p $(dir $(ECO2_PICTURE)) $(ECO2_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_FINAL)/eri_engine.def PICTURE_FILE=$(ECO2_DIR)/picture.png \
+	  PICTURE_AREA="108 76 140 96" PICTURE_NETS_FILE=$(ECO2_REPORTS)/eco2_nets.txt \
+	  $(ECO2_FLOW) OPENROAD_EXE=$(shell command -v openroad) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_eco2
+	convert $(ECO2_DIR)/picture.png -resize 1000x -colors 128 $(ECO2_PICTURE)

@@ -110,6 +110,8 @@ each net for the move and sets it again. Only the eleven touched nets are
 routed again: the new net and ten whose pins changed (``make eco2-final``
 compares the DEF with release 1.1's and finds nothing else changed). No
 cell is added, removed, moved or resized, filler included.
+``doc/images/eco2.png`` shows the touched nets around the cluster (``make
+eco2-picture``).
 
 3. Timing
 =========

@@ -35,6 +35,24 @@ eri_engine_eco1,setup_slack_ns,0.065128
 eri_engine_eco1,synth_cells,55642
 eri_engine_eco1,timed_endpoints,67599
 eri_engine_eco1,wire_length_um,568319
+eri_engine_eco2,bench_lanes,1
+eri_engine_eco2,bench_peak_end_ns,113625
+eri_engine_eco2,bench_peak_start_ns,24567
+eri_engine_eco2,bench_pppp_cycles,652
+eri_engine_eco2,cell_area_um2,9188
+eri_engine_eco2,core_area_um2,34437.4
+eri_engine_eco2,die_area_um2,34437.4
+eri_engine_eco2,excepted_endpoints,1282
+eri_engine_eco2,exceptions,15
+eri_engine_eco2,hold_slack_ns,0.007462
+eri_engine_eco2,max_delays_ns,12.25
+eri_engine_eco2,period_ns,1.25
+eri_engine_eco2,power_mw,70.6745
+eri_engine_eco2,pppp_cycles_at_two_lanes,326
+eri_engine_eco2,setup_slack_ns,0.065128
+eri_engine_eco2,synth_cells,55430
+eri_engine_eco2,timed_endpoints,67599
+eri_engine_eco2,wire_length_um,568355
 eri_engine_tall,bench_lanes,1
 eri_engine_tall,bench_peak_end_ns,113625
 eri_engine_tall,bench_peak_start_ns,24567
