@@ -79,9 +79,12 @@ Forwarded accesses use a four-phase handshake. ``apb_regs`` sets the held
 fields, raises xreq and waits for the synchronized xack. It then completes
 the APB transfer with xrdata and xerr and drops xreq, and starts no new
 request until the synchronized xack is low again. ``core_regs`` acts once on
-each rising edge of the synchronized xreq, raises xack with its answer and
-drops xack once the synchronized xreq is low. Because both sides return to
-zero, a reset on either side leaves the pair consistent.
+each request, raises xack with its answer and drops xack once the
+synchronized xreq is low. Because both sides return to zero, an APB reset
+leaves the pair consistent. From release 1.1.1 the datapath reset clears
+neither the xreq synchronizer nor xack and its answer, so a request that
+meets it is answered exactly once (datapath control, section 3.1). In
+releases 1.0 to 1.3 it clears them, and the answer can be lost.
 
 The stop request is a four-phase handshake as well. ``stop_ack`` rises only
 while the synchronized ``stop_req`` is high and the engine is stopped and

@@ -30,6 +30,62 @@ picture and congestion map are `doc/images/f900_placement.png` and
 
 ## Status
 
+**Releases 1.0 to 1.3 carry a fault of the forwarded APB access**: the
+block (1.0, 1.1), the tall tile (1.2) and the 900 MHz grade (1.3), and
+revision B of the grade, which has release 1.3's netlist. A core reset
+that acts in the 20 ns after the datapath has acknowledged a forwarded
+access, before the APB slave takes the answer, clears the answer, so the
+access ends with zero data and no `apb_pslverr` (CONFIG reads 0, an
+unlisted address and a refused write are answered OKAY). A reset that
+clears the acknowledge before the slave has seen it lets the access be
+performed again after the reset. `doc/release.rst` lists it under each of
+these releases.
+
+**Release 1.1.1** is declared at commit `2f27ca3`, the commit that
+signoff-11 built (`runs/signoff-11.rst`). It is release 1.1 with ECO 2
+(`doc/eco2.rst`), a metal-only change that mends the fault on the block:
+every forwarded access that meets a core reset is performed exactly once
+and completes with its own answer, formed before the reset if the
+datapath performed it then and after the reset otherwise. The request
+synchronizer, the acknowledge and the answer of `core_regs` are no longer
+cleared by the datapath reset, and an access cycle starts only while the
+acknowledge is low. On release 1.1's final database five pins move to
+existing nets and one spare NOR2 of cluster `u_eri.u_spare_17` is taken;
+11 nets are routed again, with no cell added, removed, moved or resized.
+The new bench run `access_reset` sweeps a core reset across a CONFIG
+read, a read of an unlisted address and a refused write at 63 offsets and
+two widths; it fails on release 1.1's RTL and on both its netlists
+(`make eco2-release-miss`) and passes on release 1.1.1.
+
+Release 1.1.1 is **not signed off**, like releases 1.0 and 1.1. In
+signoff-11, `make signoff-eco2 SIGNOFF_RECORD=--record SIGNOFF_JOBS=6`
+gave SIGNOFF FAIL (29 passed; failed: drc; antenna, rebuilt, levels and
+record not applicable), and `--release` on that build gave
+SIGNOFF FAIL (30 passed, `record` 20 of 20; failed: drc). In both the
+one failed check is drc, on the Boys table's
+12 M4.W.5 markers in the sampled windows, the item that
+`signoff/pending` holds open for releases 1.0 and 1.1. That file can't
+take a row for ECO 2's configuration, because it is a file of releases
+1.0 to 1.3, which the frozen-file checks hold byte for byte; so the item
+fails here rather than standing open. Every own check passed.
+
+| Figure | Release 1.1.1 (signoff-11) |
+|---|---|
+| Setup, SS, func_on and func_off; shift | +65.1 ps; +5.13 ns (as release 1.1) |
+| Hold, FF, every mode | +7.5 ps (as release 1.1) |
+| Changed paths, setup SS and hold FF (`make eco2-paths`) | access cycle +689.4 and +88.5 ps, answer load +767.0 and +81.6 ps, acknowledge +718.7 and +48.1 ps |
+| Against release 1.1 (`frozen`, `goals`) | 0 cells added, removed, moved or resized; ports, pins, outline, placement, base layers, clock trees, M8 to M9 unchanged; 11 nets routed again |
+| Equivalence | `equiv` 6 of 6 against the synthesized patched RTL; `make eco2-equiv` EQUIVALENT |
+| Bench, netlist simulation, faults | 10 of 10 runs; 20 of 20 on the two netlists; 3 of 3 faults of the mend caught by `access_reset` |
+| Power, IR drop | 70.7 mW; VDD_AON 1.93%, VDD_ERI 1.99%, VSS 1.86% |
+| Own checks | unit tests 10 of 10, spares 6 of 6 (9 pins of 3 used spares), placement and isolation in every mode, netlist runs 4 of 4, 16 views and 7 of 7 view checks |
+
+In the same run releases 1.0 and 1.1 were rebuilt to their digests, and
+the first run of ECO 2's sign-off (commit `ad639ca`, section 1 of the
+record) rebuilt releases 1.2 and 1.3 too: all four DEFs equal
+`runs/release_defs.sha256`. The picture `doc/images/eco2.png` shows the
+touched nets around the spare cluster (`make eco2-picture`).
+
 **Revision B of the 900 MHz grade**, `eri_engine_tall_f900b`
 (`doc/f900b.rst`), **passes sign-off but is not yet released**: no
 release 1.4 is declared, because two of its own targets are missed. It
@@ -314,6 +370,17 @@ digits shown there.
 
 **Open and weak points.**
 
+- Releases 1.2 and 1.3, and revision B, carry the forwarded-access fault
+  that release 1.1.1 mends on the block; no mend of the tile or the grade
+  has been made.
+- Release 1.1.1: sign-off's drc fails on the Boys table's M4.W.5 markers
+  with no pending row, since `signoff/pending` is held byte for byte as a
+  file of releases 1.0 to 1.3.
+- Release 1.1.1: `access_reset` samples the reset's offset every 1.45 ns
+  at two widths. That the answer could change while the APB slave takes
+  it, with the reset taken off the answer alone, follows from the timing
+  and was not shown by a run.
+
 - 900 MHz grade: global routing ends with 84 gcell edges one track over
   (48 at the R banks' pin edge, 19 in the band, 15 elsewhere), against
   30 in release 1.2, since the pins were fixed at release 1.2's places;
@@ -409,9 +476,10 @@ with commits `28ea688` and `6c365ec`, the grade's synthesis and placement,
 its floorplan check, its switched straps and its configuration's
 `lock,design`, and then `make f900b-ci`: the files of releases 1.0 to 1.3
 compared with their commits, revision B's placement, floorplan check,
-switched straps and configuration's `lock,design`. It took 31 minutes on a clean checkout of commit
-`28ce5b9` with an empty HOME (24 minutes on `8e87e8e` beside a sign-off
-run; later commits change documents only).
+switched straps and configuration's `lock,design`, and then `make
+eco2-ci`: ECO 2's patched unit tests and its configuration's
+`lock,design,bench`. It took 15.5 minutes on a clean checkout of commit
+`a6292be` with an empty HOME; later commits change documents only.
 Results go to `build/`, which may be a link to a scratch folder.
 
 The whole sign-off is
@@ -498,6 +566,13 @@ their versions and the step each runs are listed in `tools/README.rst`.
 | `make f900b-hold-classes`, `f900b-clocks`, `f900b-breakdown` | revision B's hold buffers by class, clock arrivals and reference registers, and power, SLVT and overflow by class (`BREAKDOWN_LAYOUT=f900` for release 1.3) |
 | `make f900b-check-frozen`, `f900b-release-defs` | the files of releases 1.0 to 1.3 against their commits; the four release DEFs against `runs/release_defs.sha256` |
 | `make signoff-f900b`, `f900b-ci` | revision B's sign-off with its own checks (reference registers, latencies against releases 1.2 and 1.3, hold and SLVT targets); its CI steps |
+| `make eco2-src`, `eco2-unit`, `eco2-synth` | the sources with ECO 1's and ECO 2's patches in `build/eco2/src`, their unit tests, and their synthesis, ECO 2's equivalence reference |
+| `make eco2`, `eco2-final` | ECO 2 on release 1.1's final database; its DEF, GDS and netlist in `build/eco2/final` |
+| `make eco2-check-spares`, `eco2-check-place`, `eco2-netlist` | the spare check with ECO 1's and ECO 2's used pins, placement and isolation, the four netlist simulations on the ECO 2 database |
+| `make eco2-handoff-views`, `eco2-check-views`, `eco2-paths`, `eco2-equiv` | release 1.1.1's hand-off views and their checks, slacks through the changed gates, the ECO netlist proved equal to the patched RTL |
+| `make eco2-release-miss` | `access_reset` on release 1.1's RTL and netlists, where it must fail |
+| `make signoff-eco2`, `eco2-ci` | ECO 2's sign-off with its own checks; its CI steps |
+| `make eco2-picture` | the touched nets around the spare cluster (`doc/images/eco2.png`) |
 
 ## Documents
 
@@ -508,9 +583,10 @@ their versions and the step each runs are listed in `tools/README.rst`.
   layouts.
 - `doc/integration.rst`: abutment, bump map and feed points, power
   sequence, hand-off views, the tall tile's differences.
-- `doc/release.rst`: releases 1.0, 1.1 and 1.2, their contents and known
-  limits.
+- `doc/release.rst`: releases 1.0 to 1.3 and 1.1.1, their contents and
+  known limits.
 - `doc/eco1.rst`: ECO 1, the metal-only change of release 1.1.
+- `doc/eco2.rst`: ECO 2, the metal-only change of release 1.1.1.
 - `doc/tall.rst`: the tall derivative tile of release 1.2.
 - `doc/f900.rst`: the 900 MHz grade of the tall tile, release 1.3.
 - `doc/f900b.rst`: revision B of the grade, its baseline by class, fixes
