@@ -42,7 +42,8 @@ performed again after the reset. `doc/release.rst` lists it under each of
 these releases.
 
 **Release 1.1.1** is declared at commit `2f27ca3`, the commit that
-signoff-11 built (`runs/signoff-11.rst`). It is release 1.1 with ECO 2
+signoff-11 built (`runs/signoff-11.rst`); later commits add documents,
+records and the picture target only. It is release 1.1 with ECO 2
 (`doc/eco2.rst`), a metal-only change that mends the fault on the block:
 every forwarded access that meets a core reset is performed exactly once
 and completes with its own answer, formed before the reset if the
